@@ -8,6 +8,74 @@ offsets. It runs at 1.024 GHz in ASAP7 and holds 24 SRAM macros. The ports,
 packets and registers are specified in the interface document; this plan gives
 the arithmetic, the pipelines, the memories, the floorplan and the clocking.
 
+Units and data flow
+-------------------
+
+Data moves west to east. Samples enter on the west edge, are captured per
+channel, transformed in the middle of the die and leave on the east edge. The
+pass-through bus crosses from north to south and shares nothing with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``frontend``
+     - fe_clk, clk_dsp
+     - asynchronous FIFO, cyclic-prefix removal, receive window, capture
+       buffers
+   * - ``fft_engine``
+     - clk_dsp, clk_est
+     - radix-4 transform with block scaling, twiddle tables, readout to clk_est
+   * - ``probe_estimator``
+     - clk_est
+     - probe removal, averaging, pre-equalizer coefficients
+   * - ``timing_estimator``
+     - clk_est
+     - phase slope across subcarriers, CORDIC, timing offset
+   * - ``packet_port``
+     - clk_ctl
+     - packet framing, configuration, twiddle loading, responses
+   * - ``passthrough``
+     - clk_dsp
+     - two register stages for the modulator bus
+   * - ``clock_control``
+     - clk_dsp, fe_clk
+     - dividers, divider alignment, scan clock muxes, reset synchronizers
+
+SRAMs, clock gates, clock muxes and synchronizers stand behind wrappers
+(``sram_256x256``, ``sram_256x128``, ``clock_gate``, ``clock_mux``,
+``bit_sync``, ``reset_sync``, ``async_fifo``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macros
+     - Contents
+   * - capture
+     - 16 x 256x256
+     - two symbol buffers a channel, each two macros; word w (0 to 511) holds
+       samples 8w to 8w+7 and lies in macro w[8] at address w[7:0]
+   * - working buffers
+     - 4 x 256x256
+     - two sets of two banks, ping-pong by pass
+   * - estimates
+     - 2 x 256x256
+     - 4,096 entries of 32 bits, eight a word, banks by word parity
+   * - twiddles
+     - 2 x 256x128
+     - quarter-wave table, one copy for W^n and one for W^2n
+
+Capture buffers are written by the front end and read by the engine. A
+buffer is either filling or full, so the two never meet on one macro. The
+front end fills one buffer of a channel while the engine reads the other. A
+buffer is free again once pass 0 has read it.
+
 Arithmetic conventions
 ----------------------
 
@@ -133,3 +201,166 @@ least one symbol summed, the angle of (re, im) is taken by CORDIC:
 
 with ``ATAN[i] = round(atan(2^-i) * 2^18 / (2 pi))``. A full turn is 2^18, so
 the offset is in 1/64 sample.
+
+Schedule
+--------
+
+A symbol takes (4096 + CP) / 102.4 MHz, which is 41,920 clk_dsp cycles at the
+shortest prefix (CP 96). The engine completes one butterfly a cycle, so one
+transform is 6 x 1,024 = 6,144 cycles, with at most four cycles of bubble at
+each of the five pass boundaries. The readout of 4,096 samples takes 4,096
+cycles and overlaps pass 0 of the next symbol, and pass 1 of that symbol waits
+for it, because the working sets ping-pong by pass. Four aligned channels then
+take
+
+::
+
+    1,024 + 4 x (5 x 1,024 + 4,096) = 37,888 cycles
+
+which is 90% of the 41,920-cycle symbol. The readout is stretched by
+``bur_ready``. In steady state four channels fit while 4 x (5,120 + 4,096 / r)
+<= 41,920, that is while ``bur_ready`` is high in a share r >= 77% of readout
+cycles.
+
+The locked goals follow from this: four aligned channels within 40,960 cycles,
+an isolated symbol's first pair within 6,400 cycles of its last sample (6,144
+butterfly cycles and 256 of FIFO, window, pipeline and readout latency), and an
+update within 4,096 / lanes + 64 clk_est cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+   * - clk_dsp
+     - port, root
+     - 976.5625 ps
+     - 29.3 / 10 ps
+   * - clk_est
+     - divide-by-2 register on clk_dsp
+     - 1,953.125 ps
+     - 58.6 / 10 ps
+   * - clk_ctl
+     - divide-by-4 register on clk_dsp
+     - 3,906.25 ps
+     - 117.2 / 10 ps
+   * - fe_clk
+     - port, asynchronous
+     - 9,765.625 ps
+     - 293.0 / 10 ps
+
+The divider registers sit beside the first clk_dsp buffer and drive the
+divided trees through a buffer and a clock mux each. ``div_sync`` is captured
+by an ordinary port register on the balanced clk_dsp tree, and the dividers
+load from it one cycle later with the phase advanced by one, so they stay
+aligned with the neighbours' dividers. The divider registers are generated
+clock sources and are left out of the skew figure for that reason.
+
+The three related clocks are timed together at their real edges, with no false
+path or clock group among them. The only asynchronous crossing is fe_clk to
+clk_dsp: the FIFO's Gray pointers and the reset-state bits, each through a
+two-register synchronizer, bounded by a maximum delay.
+
+The clk_dsp read register of the working buffers is captured by a clk_est
+register with no logic between, in one clk_dsp period. Hold at the shared edge
+is met by clock arrival: the clk_est capture registers are clocked at, or up to
+40 ps ahead of, the read register. Macro clock pins are clocked 30 to 40 ps
+ahead of the registers that drive them, because the macros need 50 ps of hold
+(55 ps derated).
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - insertion delay, clk_dsp
+     - 350 ps
+   * - insertion delay, clk_est and clk_ctl, from the clk_dsp port
+     - 420 ps
+   * - skew within a domain, at register clock pins
+     - 80 ps
+   * - launch-to-capture arrival difference between related clocks
+     - 80 ps at every register pair, at SS and FF
+
+Resets
+------
+
+Each domain has its own reset port. A reset is asserted and released at a
+clock edge of its domain through a two-register ``reset_sync``, so neither edge
+reaches running logic or a port asynchronously. Logic behind it uses
+synchronous reset, since the kit's scan flops have none. Each domain's
+synchronized reset is a register that the related domains read, and ready
+outputs fall at the first clock edge of the reset.
+
+The minimum lengths in the interface document follow from the slowest clock
+that a reset must clear. clk_ctl needs two cycles to synchronize, one for the
+other domains to read the reset state, and four more in which
+``pkt_in_ready`` stays low: seven clk_ctl cycles, or 28 clk_dsp cycles. We
+require 64 clk_dsp cycles for each of the three related resets, which also
+covers the readout and estimator pipelines. ``rst_fe_n`` needs two fe_clk
+cycles to synchronize and two clk_dsp cycles to reach the reader, and we
+require 16 fe_clk cycles.
+
+Scan
+----
+
+Every register but the divider and reset-synchronizer registers is a scan
+flop. Sixteen chains, each within one clock domain and under 1,000 flops, are
+stitched by location after the first placement. ``scan_mode`` replaces both
+divided clocks by clk_dsp and passes each reset port straight to its domain.
+Clock gates take ``scan_en`` as their test enable. The shift-mode constraints
+leave ``scan_en`` free, so that capture cycles, in which all three related
+domains run from clk_dsp with the dividers bypassed, are timed too. No chain
+ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+Macros are 256x256 (33.25 x 84 um) and 256x128 (16.72 x 84 um), with pins on
+the left edge on M4 and M1 to M4 blocked. The first floorplan is about 345 x
+258 um (1.34:1): three macro rows of 84 um and eight macro columns in four
+pairs. In each pair the left column is mirrored, so both columns face one
+shared vertical channel with their pins.
+
+- Pairs A and B (west) hold the capture buffers of channels 0 to 2.
+- Pair C (middle) holds the twiddle copies in the north row, with cells beside
+  them, and the working banks in the middle and south rows. Its channel is
+  widened for the engine, so that every working-bank and twiddle pin is within
+  about 130 um of wire of the butterfly.
+- Pair D (east) holds the capture buffers of channel 3 in the north and middle
+  rows and the estimate macros in the south row. Its channel holds the
+  estimator datapaths.
+- The west band holds the FIFO and front end by the ``fe_`` pins, and the east
+  band the estimator control, packet port and port registers.
+- North and south bands of about 3 um hold pass-through stage 1 under
+  ``ds_in`` and stage 2 over ``ds_out``. The bus runs on M7 over the macros,
+  about 260 um of wire in one period.
+
+Capture reads leave each pair's channel on one pipelined 256-bit bus to the
+engine, and capture writes arrive on one 256-bit bus from the west band.
+
+Sizes
+-----
+
+The macro area is 22 x 33.25 x 84 + 2 x 16.72 x 84 = 64,255 um2, about four
+fifths of the core. Starting utilization is the synthesized standard-cell
+area, scan flops in, over the core area less the macros' own area, with halos
+counted as free area. At 345 x 258 um the free area is 89,010 - 64,255 =
+24,755 um2, and 52% of it is 12,873 um2 of cells, about 52,000 cells at the
+kit's average cell size. The outline is fixed at RTL freeze from the first full
+synthesis, with the keep-outs and the expected hold cells in the sizing.
+
+Power
+-----
+
+M1 rails, an M5/M6 mesh, macro grids from the macros' M4 pins to M5, and M8/M9
+top straps. We assume the chip feeds each rail from bumps on a 50 um pitch over
+the block, each a 16 um pad on the M9 straps, and take those pads as the feed
+points for IR analysis. Signal routing stays on M1 to M7. IR drop is at most 3%
+per rail, with 2.5 mW per 256x256 and 1 mW per 256x128 macro at full rate.
+

@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later reading
+of the same documents. Each row is a fault shown with a failing case, the fix
+that the specification now carries, and the bench run or sign-off check that
+covers it. Bench runs are named by their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Channel 3 with CP 640 and roll-off 224 keeps its weighted prefix tail in
+       a capture macro 250 um from the front end's adder, and the plan gave the
+       pair no path back to it.
+     - high
+     - The window adder sits in each pair's capture logic. The write bus
+       carries the weighted word and an add flag, and the local logic reads,
+       adds and writes.
+     - ``window`` (every channel at CP 640, roll-off 224, against the model)
+   * - DR-02
+     - At CP 96 with ``bur_ready`` low one cycle in four, the backlog grows by
+       405 cycles a symbol, and after about 34 symbols pass 0 reads a buffer
+       that the front end is overwriting.
+     - high
+     - A channel whose next buffer is not free at ``fe_start`` drops the whole
+       symbol, counts it and skips its number in the tag. The interface states
+       the 77% bound on ``bur_ready``.
+     - ``backpressure``
+   * - DR-03
+     - ``rst_dsp_n`` alone clears the read pointer while the write pointer
+       keeps counting, so the reader takes stale and unwritten beats.
+     - high
+     - A reset of one FIFO side is a flush: the writer keeps its pointer, the
+       reader adopts the synchronized write pointer, and channels drop samples
+       to their next ``fe_start``. Pointers return to zero only under both
+       resets.
+     - ``reset_dsp``, ``reset_fe``
+   * - DR-04
+     - A short ``rst_dsp_n`` during the boot twiddle load leaves
+       ``pkt_in_ready`` high and the table with a hole. ``rst_ctl_n`` during a
+       coefficient read leaves clk_est sending stale words.
+     - high
+     - Each domain's reset state is a register that the others read. A reset
+       at either end of a transfer aborts both ends with ``ABORTED``.
+       ``pkt_in_ready`` stays low while a needed domain is in reset.
+     - ``reset_dsp``, ``reset_est``, ``reset_ctl``
+   * - DR-05
+     - Divider flops at the clock root capture ``div_sync`` about 200 ps away
+       from the other clk_dsp port registers, which fails the port-register
+       arrival bar.
+     - high
+     - ``div_sync`` is captured by an ordinary balanced port register, and the
+       dividers load one cycle later with the phase advanced by one.
+     - ``divsync``; sign-off clocks check
+   * - DR-06
+     - At 330 x 270 um the north and south bands take a quarter of the free
+       area, and the channels reach over 90% density with halos.
+     - high
+     - Bands of about 3 um and the height moved into width: about 345 x 258
+       um for the first floorplan.
+     - placed-design check in CI; global-route congestion of each run
+   * - DR-07
+     - Pass p+1's first outputs were scaled before pass p's last group was
+       measured, so a peak in the last group escaped.
+     - medium
+     - A bubble of at most four cycles at each pass boundary. Reads and writes
+       have fixed, separate cycles in the frame.
+     - ``peaks`` (a peak in the last group of each pass)
+   * - DR-08
+     - The clk_dsp to clk_est handoff has no logic between registers and fails
+       hold at FF by about 1 ps. Every macro input needs 55 ps of hold.
+     - medium
+     - Hold is met by clock arrival: the handoff's clk_est registers are
+       clocked at or up to 40 ps ahead of the read register, and macro clock
+       pins 30 to 40 ps ahead of their driving registers.
+     - fast-corner hold at sign-off; crossing-arrival report
+   * - DR-09
+     - The block exponent had no pins on the burst port.
+     - medium
+     - ``bur_tag`` carries channel, first, last, exponent and symbol number.
+     - every stream run checks each tag against the model
+   * - DR-10
+     - An average started from zero gives 0.64 H after 16 symbols, and the next
+       probe starts from the old coefficients.
+     - medium
+     - The first received window symbol loads the average.
+     - ``probe`` (two probes in a row)
+   * - DR-11
+     - A length-counting parser loses framing on a short packet, an odd
+       twiddle length writes half a word, and an unknown opcode gets no
+       response.
+     - medium
+     - Framing by ``last`` alone, length checked at ``last``, reserved bits
+       and parity in the header, whole words only, one response to every
+       request.
+     - ``packets``
+   * - DR-12
+     - Arm on a disabled channel, start an update, read status: the status
+       response waits behind an update that never ends.
+     - medium
+     - Arms are acknowledged at once, updates while armed are rejected, and
+       every response is bounded.
+     - ``packets``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two probe symbols leave with exponents 8 and 9, and the average of 6000
+       and 3000 is wrong at either exponent.
+     - high
+     - One exponent is kept with the average, and each read-modify-write
+       aligns the average or the new estimate to the larger exponent.
+     - ``probe`` (symbol exponents differ by one)
+   * - 2
+     - A repeated or interrupted update turns coefficients back into estimates
+       and reports success.
+     - high
+     - An estimates-valid flag: set when a probe completes, cleared when an
+       update starts. An update without it gets ``NO_DATA``.
+     - ``probe`` (repeated update), ``reset_ctl`` (update cut by a reset)
+   * - 3
+     - ``rst_ctl_n`` alone in the middle of a response or a request breaks
+       framing with the fabric in both directions.
+     - high
+     - Packet-open flags that only a full reset clears: input is discarded
+       through ``last``, and an open response is closed by an abort word.
+     - ``reset_ctl``
+   * - 4
+     - Asynchronous reset assertion reaches running synchronous logic and the
+       fabric's ready input without synchronization.
+     - high
+     - Resets are asserted and released at a clock edge through two-register
+       synchronizers, and ready outputs come from registers.
+     - every reset run; setup and hold of the reset paths at sign-off
+   * - 5
+     - A dropped symbol inside a probe window makes the estimator wait 128
+       symbols, or average a data symbol.
+     - medium
+     - The window is the symbol numbers n to n+c-1 modulo 128, skipped numbers
+       use up the count, and the number averaged is reported.
+     - ``backpressure`` and ``probe``
+   * - 6
+     - Scan capture clocks all three domains from clk_dsp with the dividers
+       bypassed, which neither mode times.
+     - medium
+     - The shift-mode constraints leave ``scan_en`` free, so capture paths are
+       timed and repaired with the dividers bypassed.
+     - shift-mode hold at sign-off
