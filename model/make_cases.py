@@ -372,7 +372,8 @@ def main():
                   f" headroom {level} with the group and {level_without} without"
                   f" (amplitude {amplitude}, noise {noise})")
         if "exponents" in summary:
-            print(f"          symbol peaks {summary['peaks']} give exponents {summary['exponents']}")
+            print(f"          symbol peaks {summary['peaks']}"
+                  f" give exponents {summary['exponents']}")
 
 
 if __name__ == "__main__":

@@ -55,7 +55,6 @@ def fft_error_bounds(trace, samples):
     previous = 0
     rounding = 0
     bias_square = 0
-    bias_peak = 0
     worst = 0
     widest = max(max(abs(re), abs(im)) for re, im in samples) * math.sqrt(2)
     for p, (shift, outputs) in enumerate(trace):
@@ -66,7 +65,6 @@ def fft_error_bounds(trace, samples):
         if shift:
             bias = math.sqrt(2) * 2 ** (previous - 1)
             bias_square += bias * bias * growth / 4
-            bias_peak += bias * growth
         previous = scaled
         widest = max(max(abs(re), abs(im)) for re, im in outputs) * math.sqrt(2) * 2 ** scaled
     power = float(np.mean(np.abs(np.fft.fft(as_complex(samples))) ** 2))
@@ -83,7 +81,8 @@ def check_fft(samples, table, order=model.digit_reverse):
     error = np.abs(bins - np.fft.fft(as_complex(samples)))
     rms_bound, max_bound = fft_error_bounds(trace, samples)
     rms = float(np.sqrt(np.mean(error ** 2)))
-    return rms <= rms_bound and float(error.max()) <= max_bound, (rms, rms_bound, float(error.max()), max_bound)
+    worst = float(error.max())
+    return rms <= rms_bound and worst <= max_bound, (rms, rms_bound, worst, max_bound)
 
 
 def fft_inputs():
@@ -294,11 +293,13 @@ def test_cordic_check_fails_on_wrong_table():
 
 def probe_lines(seed, delay, symbols, cp=192, rolloff=64, amplitude=7000):
     k = np.arange(SIZE)
-    response = (1 + 0.1 * np.cos(2 * np.pi * 4 * k / SIZE)) * np.exp(-2j * np.pi * k * delay / SIZE)
+    ripple = 1 + 0.1 * np.cos(2 * np.pi * 4 * k / SIZE)
+    response = ripple * np.exp(-2j * np.pi * k * delay / SIZE)
     signs = 1 - 2 * np.array(model.lfsr_bits(seed))
     wave = np.fft.ifft(signs * response)
     scale = amplitude / max(np.abs(wave.real).max(), np.abs(wave.imag).max())
-    body = [(model.round_half_up(v.real * scale), model.round_half_up(v.imag * scale)) for v in wave]
+    body = [(model.round_half_up(v.real * scale), model.round_half_up(v.imag * scale))
+            for v in wave]
     lines = one_channel_lines(cyclic_symbol(body, cp)) * symbols
     configs = [model.ChannelConfig(1, cp, rolloff)] + [model.RESET_CONFIG] * 3
     return lines, configs
@@ -396,7 +397,8 @@ def check_header(word):
 
 
 def test_packet_headers():
-    for packet in model.twiddle_requests(TABLE) + model.config_requests(2, model.ChannelConfig(1, 640, 224)):
+    config = model.ChannelConfig(1, 640, 224)
+    for packet in model.twiddle_requests(TABLE) + model.config_requests(2, config):
         assert check_header(packet[0])
     arm = model.arm_request(model.Arm(2, 0, 2, 0xACE1, 1), tag=9)
     reply = model.response(arm)
@@ -450,7 +452,8 @@ def check_case(case, table):
             and case["counts"][1] == counts)
     if "arm" in case:
         channel, word = case["arm"][1]
-        arm = model.Arm(channel, word & 127, (word >> 8) & 255, (word >> 16) & 0xFFFF, (word >> 32) & 7)
+        arm = model.Arm(channel, word & 127, (word >> 8) & 255, (word >> 16) & 0xFFFF,
+                        (word >> 32) & 7)
         result = model.probe(pairs, arm)
         coefficients = model.update(result.average)
         good = good and case["coef"][1] == model.coefficient_words(coefficients)
