@@ -183,16 +183,18 @@ high, and the other related domains read that register.
        with status ``ABORTED``. Twiddle tables keep their contents.
    * - ``rst_est_n``
      - 64 clk_dsp cycles
-     - ``bur_valid`` falls at the first clk_est edge of the reset and the
-       offered pair is lost. The probe estimator and timing estimator return to
+     - ``bur_valid`` falls at the clk_est edge where the synchronized reset
+       asserts, the second or third clk_est edge after ``rst_est_n`` falls, and
+       the offered pair is lost. The probe estimator and timing estimator return to
        idle: an armed probe ends, estimates, coefficients and offset become
        invalid. A waiting arm, update or coefficient read ends with
        ``ABORTED``. The readout in clk_dsp drops the rest of the symbol that it
        is sending, and pairs resume with the next symbol's first pair.
    * - ``rst_ctl_n``
      - 64 clk_dsp cycles
-     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at the first clk_ctl edge of
-       the reset. Configuration registers return to their reset values, which
+     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at the clk_ctl edge where
+       the synchronized reset asserts, the second or third clk_ctl edge after
+       ``rst_ctl_n`` falls. Configuration registers return to their reset values, which
        disable every channel from its next symbol boundary. An arm or update
        in progress is aborted in clk_est. A request packet that was open is
        discarded through its ``last``; a response that was open is closed with
@@ -534,3 +536,24 @@ packet is open, it is closed after the reset by one abort word with
 ``pkt_out_last``: a response header with opcode 15, status ``ABORTED``, length
 0 and correct parity. The fabric recognises the abort word by its opcode. Only a
 full reset clears both flags.
+
+Further rules
+-------------
+
+- ``fe_start`` is read only on a beat with ``fe_valid`` high. An ``fe_start``
+  on or before beat CP + 4095 of an open symbol cuts that symbol short. An
+  ``fe_start`` on a disabled channel still uses up a symbol number.
+- A coefficient entry has its real part in the upper half, as a stream sample.
+- The address field is ignored by opcodes 3 to 7, and the channel field by
+  opcodes 2 and 4 to 6. A response echoes the fields as they were received.
+- An unknown opcode with a word count that matches its ``length`` gets
+  ``BAD_OPCODE``, whatever the length.
+- A timing-offset read always answers ``OK``. Whether the offset is valid is bit
+  40 of its data word.
+- A coefficient read while a probe is armed is carried out. The probe may
+  overwrite entries during the read, so software reads coefficients before it
+  arms the next probe.
+- A request that was fully received but not yet answered when ``rst_ctl_n``
+  asserts gets no response.
+- If ``rst_est_n`` cuts a coefficient read after its header has left, the
+  response is closed by the abort word.
