@@ -1,0 +1,42 @@
+# TOOLS
+# Every run takes four threads, so results repeat and other runs keep their cores.
+THREADS := 4
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+VIEWER := openroad
+SIGNOFF := signoff
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# SYNTHESIS
+# The script reads its inputs from the environment that the Makefile exports.
+SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
+
+# LAYOUT
+ROUTE = $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
+
+# The timer's warnings for a constraint whose object list matches nothing.
+UNMATCHED_CONSTRAINT = grep -E 'STA-(0349|035[0-9]|036[0-9]|047[0-9])' $(1)
+
+# EQUIVALENCE
+# The reference is the RTL written as word-level cells, with the SRAMs as boxes. The job
+# lists every input clock, holds the scan muxes in functional mode by scan_en, and turns
+# the rule against new clock pulses off, since the block has several related clocks.
+REFERENCE = $(SYNTHESIS) ref --top $(TOP) -G PREEQ_LANES=$(PREEQ_LANES) \
+    $(addprefix --lib ,$(LIB_FILES)) -o $(1) $(RTL_FILES)
+
+EQUIVALENCE_TEMPLATE := tools/eqcheck/job.yaml.in
+EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
+    -e "s|@LIB_FILES@|'$(subst $(space),'$(comma) ',$(strip $(LIB_FILES)))'|" \
+    $(EQUIVALENCE_TEMPLATE) > $(1)/job.yaml
+
+# The checker refuses a path through a link, so it runs in the real folder.
+EQUIVALENT = (cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml)
+
+# PICTURES AND SIGN-OFF
+DRAW = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit $(1)
+EARLY = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(1) --out $(2)
