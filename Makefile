@@ -1,0 +1,173 @@
+include tools/tools.mk
+
+TOP := channelbill
+PREEQ_LANES ?= 2
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner in three threshold flavours, SRAMs last since the first library sets the units.
+VT_FLAVOURS := RVT LVT SLVT
+LIB_FILES := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# Small and fractional drives crowd the pins, DFFHQx4 has no scan twin, and scan flops and
+# clock gates come only from the RTL and the scan swap.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+export TOP PREEQ_LANES RTL_FILES THREADS PLATFORM_DIR LIB_FILES TECH_LEF CELL_LEFS SET_RC_TCL DONT_USE_CELLS
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+GRID_DB := $(BUILD)/grid/$(TOP).odb
+PLACE_DB := $(BUILD)/place/$(TOP).odb
+
+.SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
+
+.PHONY: all synth floorplan grid place timing check-floorplan ci-flow eqcheck early picture clean FORCE
+
+all: timing check-floorplan eqcheck picture
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that
+# hash changes, so a stage is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth: tools/synth.tcl tools/tools.mk constraints/func.sdc $(RTL_FILES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PREEQ_LANES) $(LIB_FILES) $(DONT_USE_CELLS) $(THREADS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth/reports
+	SDC_FILE=constraints/func.sdc NETLIST=$@ STAGES_DIR=$(BUILD)/synth/stages \
+	REPORT_DIR=$(BUILD)/synth/reports $(SYNTHESIZE) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(BUILD)/synth/synth.log
+
+# FLOORPLAN, SCAN SWAP AND GRID
+floorplan: $(FLOORPLAN_DB)
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan.tcl \
+    constraints/func.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LIB_FILES) $(DONT_USE_CELLS))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
+	@mkdir -p $(dir $@)
+	NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc OUTPUT=$(basename $@) \
+	    $(call ROUTE,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log) > /dev/null \
+	    || { tail -5 $(BUILD)/floorplan/floorplan.log; exit 1; }
+
+grid: $(GRID_DB)
+
+$(STAMPS)/grid: $(FLOORPLAN_DB) flow/settings.tcl flow/setup.tcl flow/pdn.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(GRID_DB): $(STAMPS)/grid
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(FLOORPLAN_DB) SDC_FILE=constraints/func.sdc OUTPUT=$(basename $@) \
+	    $(call ROUTE,flow/pdn.tcl,$(BUILD)/grid/grid.log) > /dev/null \
+	    || { tail -5 $(BUILD)/grid/grid.log; exit 1; }
+
+# PLACEMENT
+place: $(PLACE_DB)
+
+$(STAMPS)/place: $(GRID_DB) flow/settings.tcl flow/setup.tcl flow/place.tcl constraints/func.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(PLACE_DB): $(STAMPS)/place
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(GRID_DB) SDC_FILE=constraints/func.sdc OUTPUT=$(basename $@) \
+	    $(call ROUTE,flow/place.tcl,$(BUILD)/place/place.log) > /dev/null \
+	    || { tail -5 $(BUILD)/place/place.log; exit 1; }
+
+# TIMING IN BOTH MODES
+timing: $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
+
+$(STAMPS)/timing_%: $(PLACE_DB) constraints/%.sdc flow/setup.tcl flow/settings.tcl flow/report.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+# A constraint whose objects match nothing fails the run.
+$(BUILD)/place/timing_%.rpt: $(STAMPS)/timing_%
+	INPUT_DB=$(PLACE_DB) SDC_FILE=constraints/$*.sdc REPORT=$@.new \
+	    $(call ROUTE,flow/report.tcl,$(BUILD)/place/timing_$*.log) > /dev/null \
+	    || { tail -30 $(BUILD)/place/timing_$*.log; exit 1; }
+	@if $(call UNMATCHED_CONSTRAINT,$(BUILD)/place/timing_$*.log); then exit 1; fi
+	@mv $@.new $@ && grep -E "^(mode|wns|tns|hold_wns)" $@
+
+# PLACED-DESIGN CHECK
+check-floorplan: $(BUILD)/place/check_floorplan.rpt
+
+$(STAMPS)/check_floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.tcl flow/settings.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/place/check_floorplan.rpt: $(STAMPS)/check_floorplan
+	INPUT_DB=$(PLACE_DB) START_DEF=$(BUILD)/floorplan/$(TOP).def REPORT=$@.new \
+	    $(call ROUTE,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log) > /dev/null \
+	    || { cat $@.new; exit 1; }
+	@mv $@.new $@ && tail -3 $@
+
+# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+eqcheck: $(BUILD)/eqcheck/passed
+
+$(STAMPS)/eqcheck: $(PLACE_DB) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_TEMPLATE) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(PREEQ_LANES))
+
+$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck
+	@rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/inputs
+	cp $(BUILD)/place/$(TOP).v $(BUILD)/eqcheck/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/inputs/stages
+	$(call REFERENCE,$(BUILD)/eqcheck/inputs/reference.v) > $(BUILD)/eqcheck/reference.log 2>&1
+	$(call EQUIVALENCE_JOB,$(BUILD)/eqcheck)
+	$(call EQUIVALENT,$(BUILD)/eqcheck) > $(BUILD)/eqcheck/eqcheck.log 2>&1 \
+	    || { tail -20 $(BUILD)/eqcheck/eqcheck.log; exit 1; }
+	@tail -3 $(BUILD)/eqcheck/eqcheck.log
+	@touch $@
+
+# CI: SYNTHESIS TO PLACEMENT, CHECKS AND EQUIVALENCE
+ci-flow:
+	@mkdir -p $(BUILD)
+	@: > $(BUILD)/ci_times.txt
+	@for target in synth floorplan grid place timing check-floorplan eqcheck; do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$target || exit 1; \
+	    echo "$$target $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_times.txt; \
+	done
+	@cat $(BUILD)/ci_times.txt
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+early: $(PLACE_DB)
+	$(call EARLY,$(BUILD)/place/$(TOP).def,$(BUILD)/early)
+
+# PICTURE
+picture: $(BUILD)/place/$(TOP).png
+
+$(STAMPS)/picture: $(PLACE_DB) flow/picture.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/place/$(TOP).png: $(STAMPS)/picture
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(abspath $@) $(call DRAW,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/eqcheck \
+	    $(BUILD)/early $(STAMPS) $(BUILD)/ci_times.txt

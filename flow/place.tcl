@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -virtual_cts -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# MACRO CHECK
+# Every macro lies inside the core, on the manufacturing grid, and apart from the others.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro $name is off the manufacturing grid"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+        error "macro $name is not fixed"
+    }
+    foreach {other other_box} $macro_boxes {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax]
+            && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            error "macros $name and $other overlap"
+        }
+    }
+    lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# SUPPLY CHECK
+# Every supply pin of every cell and macro is on its net.
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    error "$open_supplies supply pins are not connected"
+}
+
+# REPORT AND SAVE
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog -remove_cells {TAPCELL*} $::env(OUTPUT).v
