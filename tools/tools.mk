@@ -39,4 +39,6 @@ EQUIVALENT = (cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml)
 
 # PICTURES AND SIGN-OFF
 DRAW = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit $(1)
+SHRINK = QT_QPA_PLATFORM=offscreen klayout -zz -rd input=$(1) -rd output=$(2) -rd width=$(3) \
+    -r flow/shrink_picture.py
 EARLY = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS) --early $(1) --out $(2)
