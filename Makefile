@@ -162,11 +162,13 @@ early: $(PLACE_DB)
 # PICTURE
 picture: $(BUILD)/place/$(TOP).png
 
-$(STAMPS)/picture: $(PLACE_DB) flow/picture.tcl FORCE
+$(STAMPS)/picture: $(PLACE_DB) flow/picture.tcl flow/shrink_picture.py FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/place/$(TOP).png: $(STAMPS)/picture
-	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(abspath $@) $(call DRAW,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
+	DEF=$(BUILD)/place/$(TOP).def IMAGE=$(abspath $(BUILD)/place/full.png) \
+	    $(call DRAW,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
+	$(call SHRINK,$(BUILD)/place/full.png,$@,742) >> $(BUILD)/place/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/eqcheck \
