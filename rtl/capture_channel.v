@@ -481,7 +481,6 @@ module capture_channel (
 
     // HEADROOM AND ANNOUNCEMENT
     reg access_write;
-    reg access_final;
     reg access_first;
     reg access_last;
     reg access_buf;
@@ -489,14 +488,12 @@ module capture_channel (
     always @(posedge clk_dsp) begin
         if (dsp_reset) begin
             access_write <= 1'b0;
-            access_final <= 1'b0;
             access_first <= 1'b0;
             access_last <= 1'b0;
             access_buf <= 1'b0;
         end else begin
             access_write <= complete;
-            access_final <= (scaled_class != CLASS_TAIL);
-            access_first <= (scaled_class != CLASS_TAIL) & (scaled_position[11:3] == 9'd0);
+            access_first <= (scaled_position[11:3] == 9'd0);
             access_last <= scaled_last;
             access_buf <= scaled_buf;
         end
@@ -514,9 +511,11 @@ module capture_channel (
         end
     end
 
+    // Tail words are written before body word 0, which restarts the flags,
+    // so only final values count.
     reg  [2:0] symbol_head;
     wire [2:0] symbol_head_next = access_first ? word_head : (symbol_head & word_head);
-    wire       finish = access_write & access_final & access_last;
+    wire       finish = access_write & access_last;
 
     always @(posedge clk_dsp) begin
         if (dsp_reset) begin
@@ -526,7 +525,7 @@ module capture_channel (
             done_symbol <= 7'd0;
             done_headroom <= 2'd0;
         end else begin
-            if (access_write & access_final)
+            if (access_write)
                 symbol_head <= symbol_head_next;
             if (finish) begin
                 done_pending <= 1'b1;
