@@ -6,12 +6,12 @@ set fe_clk_period 9765.625
 
 create_clock -name clk_dsp -period $clk_dsp_period [get_ports clk_dsp]
 
-# The divided clocks start at the buffer behind each divider flop, so the tree builder
-# never sees a generated clock on a register output. Both rise with clk_dsp at time 0.
+# The divided clocks leave the divider clock gates as every second and fourth clk_dsp
+# pulse. Both rise with clk_dsp at time 0 and fall half a clk_dsp period later.
 create_generated_clock -name clk_est -source [get_ports clk_dsp] -master_clock clk_dsp \
-    -divide_by 2 [get_pins u_clock_control/u_est_div_buf/Y]
+    -edges {1 2 5} [get_pins u_clock_control/u_est_gate/u_icg/GCLK]
 create_generated_clock -name clk_ctl -source [get_ports clk_dsp] -master_clock clk_dsp \
-    -divide_by 4 [get_pins u_clock_control/u_ctl_div_buf/Y]
+    -edges {1 2 9} [get_pins u_clock_control/u_ctl_gate/u_icg/GCLK]
 
 create_clock -name fe_clk -period $fe_clk_period [get_ports fe_clk]
 
@@ -35,7 +35,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # MODE
-# Functional mode: the clock muxes pass the divided clocks.
+# Functional mode: the divider clock gates follow the divider registers.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: the scan flops take D and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
@@ -101,8 +101,8 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks fe_clk]
 
 # RESET PORTS
-# The reset ports are asserted asynchronously and enter two-flop synchronizers, and the
-# ready outputs fall with them through gates. Each port starts at its own domain's clock.
+# The reset ports are asynchronous and enter two-flop synchronizers, which assert and
+# release each domain's reset at its own clock edge. Each port starts at its domain's clock.
 set_input_delay 0 -clock clk_dsp [get_ports rst_dsp_n]
 set_input_delay 0 -clock clk_est [get_ports rst_est_n]
 set_input_delay 0 -clock clk_ctl [get_ports rst_ctl_n]

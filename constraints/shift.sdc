@@ -1,6 +1,6 @@
 # CLOCKS
-# Scan shift runs every clock at 100 MHz. The clock muxes pass clk_dsp into both divided
-# trees, so clk_dsp and fe_clk are the only clocks.
+# Scan shift runs every clock at 100 MHz. The divider clock gates are held open, so clk_dsp
+# drives both divided trees, and clk_dsp and fe_clk are the only clocks.
 set shift_period 10000
 
 create_clock -name clk_dsp -period $shift_period [get_ports clk_dsp]
@@ -25,10 +25,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # MODE
-# Shift mode: the clock muxes select clk_dsp and the reset synchronizers follow their ports.
+# Shift mode: the divider gates pass clk_dsp and the reset synchronizers follow their ports.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the capture cycle between two shifts, in which one clk_dsp
+# pulse clocks all three related domains with the dividers bypassed, is timed as well.
 
 # DRIVERS AND LOADS
 set_load 5 [all_outputs]

@@ -151,11 +151,13 @@ Clocks and divider alignment
 ----------------------------
 
 clk_est (512 MHz) and clk_ctl (256 MHz) are divided from clk_dsp in the block.
-Both rise together on every second clk_est edge. ``div_sync`` is sampled by a
-register on every clk_dsp edge. The clk_dsp edge after the one that samples it
-high is a rising edge of both clk_est and clk_ctl. The chip's clock controller
-sends the pulse during reset, and each later pulse at the same phase, so a
-pulse never changes a running phase.
+Each is a clk_dsp pulse passed by a clock gate on every second or fourth edge,
+high for half a clk_dsp period. Both rise together on every second clk_est
+edge. ``div_sync`` is sampled by a register on every clk_dsp edge. The second
+clk_dsp edge after the one that samples it high is a rising edge of both
+clk_est and clk_ctl. The chip's clock controller sends the pulse during reset,
+and each later pulse at the same phase, so a pulse never changes a running
+phase.
 
 In scan mode (``scan_mode`` = 1) both divided clocks are replaced by clk_dsp,
 and every synchronized reset follows its reset port directly.

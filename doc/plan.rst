@@ -42,11 +42,12 @@ pass-through bus crosses from north to south and shares nothing with the rest.
      - two register stages for the modulator bus
    * - ``clock_control``
      - clk_dsp, fe_clk
-     - dividers, divider alignment, scan clock muxes, reset synchronizers
+     - dividers, divider alignment, scan clock bypass, reset synchronizers
 
-SRAMs, clock gates, clock muxes and synchronizers stand behind wrappers
-(``sram_256x256``, ``sram_256x128``, ``clock_gate``, ``clock_mux``,
-``bit_sync``, ``reset_sync``, ``async_fifo``).
+SRAMs, clock gates and synchronizers stand behind wrappers (``sram_256x256``,
+``sram_256x128``, ``clock_gate``, ``bit_sync``, ``reset_sync``,
+``async_fifo``). The divided clocks come from clock gates, so no clock mux is
+needed.
 
 Memories
 --------
@@ -242,11 +243,11 @@ Clocks
      - 976.5625 ps
      - 29.3 / 10 ps
    * - clk_est
-     - divide-by-2 register on clk_dsp
+     - clk_dsp through a clock gate, every second pulse
      - 1,953.125 ps
      - 58.6 / 10 ps
    * - clk_ctl
-     - divide-by-4 register on clk_dsp
+     - clk_dsp through a clock gate, every fourth pulse
      - 3,906.25 ps
      - 117.2 / 10 ps
    * - fe_clk
@@ -254,12 +255,17 @@ Clocks
      - 9,765.625 ps
      - 293.0 / 10 ps
 
-The divider registers sit beside the first clk_dsp buffer and drive the
-divided trees through a buffer and a clock mux each. ``div_sync`` is captured
-by an ordinary port register on the balanced clk_dsp tree, and the dividers
-load from it one cycle later with the phase advanced by one, so they stay
-aligned with the neighbours' dividers. The divider registers are generated
-clock sources and are left out of the skew figure for that reason.
+The divider registers sit beside the first clk_dsp buffer. Each drives the
+enable of a clock gate on clk_dsp, so a divided clock is every second or fourth
+clk_dsp pulse, and its edges are the root's own edges through one gate. This
+keeps simulation exact at the shared edges: a register of a divided clock takes
+the old value of a clk_dsp register there, as in silicon, which a clock taken
+from a register output would not give. In scan mode the gates' test enable
+holds them open. ``div_sync`` is captured by an ordinary port register on the
+balanced clk_dsp tree, and the divider registers load from it one cycle later,
+so that the second edge after the capture is a rising edge of both divided
+clocks. The divider registers and gates are left out of the skew figure, since
+they are the divided clocks' sources.
 
 The three related clocks are timed together at their real edges, with no false
 path or clock group among them. The only asynchronous crossing is fe_clk to
@@ -311,9 +317,9 @@ Scan
 
 Every register but the divider and reset-synchronizer registers is a scan
 flop. Sixteen chains, each within one clock domain and under 1,000 flops, are
-stitched by location after the first placement. ``scan_mode`` replaces both
-divided clocks by clk_dsp and passes each reset port straight to its domain.
-Clock gates take ``scan_en`` as their test enable. The shift-mode constraints
+stitched by location after the first placement. ``scan_mode`` holds both
+divider gates open, so that clk_dsp clocks every related domain, and passes
+each reset port straight to its domain. Clock gates take ``scan_en`` as their test enable. The shift-mode constraints
 leave ``scan_en`` free, so that capture cycles, in which all three related
 domains run from clk_dsp with the dividers bypassed, are timed too. No chain
 ends on the first stage of a synchronizer.

@@ -21,54 +21,40 @@ module clock_control (
 );
 
     // DIVIDERS
-    reg div_sync_q;
-    reg est_div;
-    reg ctl_div;
+    // Each divided clock is clk_dsp through a clock gate that opens on every
+    // second or fourth edge. Its edges are then the root's own, so a register
+    // of a divided clock takes the old value of a clk_dsp register at a shared
+    // edge, in simulation as in silicon. A divider register that drove the
+    // clock itself would give simulation the new value there.
+    reg       div_sync_q;
+    reg [1:0] phase;              // phase of the next clk_dsp edge
+    reg       est_div;            // clk_est rises at the next edge
+    reg       ctl_div;            // clk_ctl rises at the next edge
 
-    // The divider flops have no reset. The chip's clock controller sends
+    wire [1:0] next_phase = div_sync_q ? 2'd0 : phase + 2'd1;
+
+    // The divider registers have no reset. The chip's clock controller sends
     // div_sync while the block is in reset, and that pulse sets the phase.
     always @(posedge clk_dsp) begin
         div_sync_q <= div_sync;
+        phase <= next_phase;
+        est_div <= ~next_phase[0];
+        ctl_div <= (next_phase == 2'd0);
     end
 
-    always @(posedge clk_dsp) begin
-        if (div_sync_q) begin
-            est_div <= 1'b1;
-            ctl_div <= 1'b1;
-        end else begin
-            est_div <= ~est_div;
-            if (!est_div)
-                ctl_div <= ~ctl_div;
-        end
-    end
-
-    // GENERATED CLOCK PINS
-    wire est_div_buffered;
-    wire ctl_div_buffered;
-
-    BUFx4_ASAP7_75t_R u_est_div_buf (
-        .A (est_div),
-        .Y (est_div_buffered)
+    // In scan mode the gates stay open, so clk_dsp clocks every domain.
+    clock_gate u_est_gate (
+        .clk         (clk_dsp),
+        .enable      (est_div),
+        .test_enable (scan_mode),
+        .gated_clk   (clk_est)
     );
 
-    BUFx4_ASAP7_75t_R u_ctl_div_buf (
-        .A (ctl_div),
-        .Y (ctl_div_buffered)
-    );
-
-    // SCAN BYPASS
-    clock_mux u_est_mux (
-        .clk_func  (est_div_buffered),
-        .clk_test  (clk_dsp),
-        .test_mode (scan_mode),
-        .clk_out   (clk_est)
-    );
-
-    clock_mux u_ctl_mux (
-        .clk_func  (ctl_div_buffered),
-        .clk_test  (clk_dsp),
-        .test_mode (scan_mode),
-        .clk_out   (clk_ctl)
+    clock_gate u_ctl_gate (
+        .clk         (clk_dsp),
+        .enable      (ctl_div),
+        .test_enable (scan_mode),
+        .gated_clk   (clk_ctl)
     );
 
     // RESET SYNCHRONIZERS
