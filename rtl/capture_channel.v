@@ -96,52 +96,50 @@ module capture_channel (
     reg [9:0]  tail_first;          // first kept prefix beat, cp - roll-off
     reg [9:0]  cp_last;             // cp - 1
     reg [11:0] tail_position;       // 4096 - roll-off
-    reg [11:0] body_end;            // 4095 - roll-off
     reg        windowed;            // roll-off is not zero
-    reg [15:0] ramp_step;
-    reg [15:0] ramp_start;
+    reg [10:0] ramp_step;
+    reg [9:0]  ramp_start;
 
     always @(posedge clk_dsp) begin
         tail_first <= cp_q - {2'b00, rolloff_q};
         cp_last <= cp_q - 10'd1;
         tail_position <= 12'd0 - {4'd0, rolloff_q};
-        body_end <= 12'd4095 - {4'd0, rolloff_q};
         windowed <= (rolloff_q != 8'd0);
     end
 
     always @(posedge clk_dsp) begin
         case (rolloff_q[7:5])
             3'd1: begin
-                ramp_step <= 16'd1024;
-                ramp_start <= 16'd512;
+                ramp_step <= 11'd1024;
+                ramp_start <= 10'd512;
             end
             3'd2: begin
-                ramp_step <= 16'd512;
-                ramp_start <= 16'd256;
+                ramp_step <= 11'd512;
+                ramp_start <= 10'd256;
             end
             3'd3: begin
-                ramp_step <= 16'd341;
-                ramp_start <= 16'd170;
+                ramp_step <= 11'd341;
+                ramp_start <= 10'd170;
             end
             3'd4: begin
-                ramp_step <= 16'd256;
-                ramp_start <= 16'd128;
+                ramp_step <= 11'd256;
+                ramp_start <= 10'd128;
             end
             3'd5: begin
-                ramp_step <= 16'd205;
-                ramp_start <= 16'd102;
+                ramp_step <= 11'd205;
+                ramp_start <= 10'd102;
             end
             3'd6: begin
-                ramp_step <= 16'd171;
-                ramp_start <= 16'd85;
+                ramp_step <= 11'd171;
+                ramp_start <= 10'd85;
             end
             3'd7: begin
-                ramp_step <= 16'd146;
-                ramp_start <= 16'd73;
+                ramp_step <= 11'd146;
+                ramp_start <= 10'd73;
             end
             default: begin
-                ramp_step <= 16'd0;
-                ramp_start <= 16'd0;
+                ramp_step <= 11'd0;
+                ramp_start <= 10'd0;
             end
         endcase
     end
@@ -254,13 +252,13 @@ module capture_channel (
     reg [31:0] sample_value;
     reg [11:0] sample_position;
     reg [11:0] position_next;
-    reg [15:0] ramp;
+    reg [14:0] ramp;                // rising weight, below 32768
 
     wire        region_first = (phase == DROP) & (hit_tail | hit_body);
     wire        ramp_first = ((phase == DROP) & hit_tail & ~hit_body) | ((phase == BODY) & hit_overlap);
     wire [11:0] position = region_first ? tail_position : position_next;
     wire        word_end = (position[2:0] == 3'd7);
-    wire        fetch = keep & word_end & (((beat_phase == OVERLAP) & ~last) | ((beat_phase == BODY) & windowed & (position == body_end)));
+    wire        fetch = keep & word_end & (((beat_phase == OVERLAP) & ~last) | ((beat_phase == BODY) & windowed & (position == {4'hf, ~rolloff_q})));
 
     always @(posedge clk_dsp) begin
         if (dsp_reset) begin
@@ -284,7 +282,7 @@ module capture_channel (
         if (keep)
             position_next <= position + 12'd1;
         if (keep & weighted)
-            ramp <= ramp_first ? ramp_start : ramp + ramp_step;
+            ramp <= ramp_first ? {5'd0, ramp_start} : ramp + {4'd0, ramp_step};
     end
 
     // WINDOW WEIGHTS
@@ -318,8 +316,8 @@ module capture_channel (
         weigh_sample <= sample_value;
         weigh_position <= sample_position;
         case (sample_class)
-            CLASS_TAIL:    weight <= ramp;
-            CLASS_OVERLAP: weight <= 16'd32768 - ramp;
+            CLASS_TAIL:    weight <= {1'b0, ramp};
+            CLASS_OVERLAP: weight <= 16'd32768 - {1'b0, ramp};
             default:       weight <= 16'd32768;
         endcase
     end
