@@ -63,6 +63,12 @@ set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$fe_outside -max $tester_delay -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$fe_outside -min 0 -add_delay [get_ports {scan_out[*]}]
 
+# scan enable, read by the scan flops and clock gates of both domains
+set_input_delay {*}$dsp_outside -max $tester_delay [get_ports scan_en]
+set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fe_outside -max $tester_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$fe_outside -min 0 -add_delay [get_ports scan_en]
+
 # The reset ports reach the logic through gates in this mode, so they are timed at the
 # tester budget like every other input.
 set reset_ports [get_ports {rst_dsp_n rst_est_n rst_ctl_n}]
