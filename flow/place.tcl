@@ -5,6 +5,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # PORT BUFFERS
 buffer_ports -inputs -outputs
 
+# BAND FENCES
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_top [ord::microns_to_dbu [expr {$macro_bottom - $halo_y}]]
+set band_bottom [ord::microns_to_dbu [expr {$macro_bottom + 3 * $macro_row_pitch + $halo_y}]]
+foreach {band y0 y1 patterns} [list \
+        north_band $band_bottom [$core yMax] $north_band_cells \
+        south_band [$core yMin] $band_top $south_band_cells] {
+    set region [odb::dbRegion_create $block $band]
+    odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
+    set group [odb::dbGroup_create $region $band]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [string map {\\/ /} [$inst getName]]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+    puts "$band: $members cells fenced"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $place_density
 
@@ -14,6 +37,12 @@ repair_design
 repair_timing -setup
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# A second repair on legal places catches the long pass-through wires, whose drivers the
+# first repair sizes before the bands' cells settle.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose

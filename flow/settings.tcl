@@ -21,7 +21,11 @@ set pin_layer_north_south M5
 set pin_layer_east_west M4
 
 # PLACEMENT
+# The pass-through registers are fenced into the bands, stage 1 under ds_in and stage 2
+# over ds_out, so each port segment stays a few microns long.
 set place_density 0.65
+set north_band_cells {u_passthrough/stage_1*}
+set south_band_cells {u_passthrough/stage_2*}
 
 # ROUTING
 set signal_layers M2-M7
@@ -38,5 +42,6 @@ set slvt_share_limit 32.0
 # SCAN
 # Every flop becomes a scan flop but the divider flops and the reset synchronizers,
 # which stay off the chains.
-set scan_exempt {u_clock_control/est_div* u_clock_control/ctl_div* u_clock_control/u_*_reset_sync/*}
+set scan_exempt {u_clock_control/phase* u_clock_control/est_div* u_clock_control/ctl_div*
+    u_clock_control/u_*_reset_sync/*}
 set scan_enable_port scan_en
