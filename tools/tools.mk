@@ -37,6 +37,10 @@ EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|g' \
 # The checker refuses a path through a link, so it runs in the real folder.
 EQUIVALENT = (cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml)
 
+# the equivalence step under the checker's name
+.PHONY: eqcheck
+eqcheck: equivalence
+
 # PICTURES AND SIGN-OFF
 DRAW = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit $(1)
 SHRINK = QT_QPA_PLATFORM=offscreen klayout -zz -rd input=$(1) -rd output=$(2) -rd width=$(3) \
