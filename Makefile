@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 TOP := channelbill
 PREEQ_LANES ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -39,9 +41,9 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
-.PHONY: all synth floorplan grid place timing check-floorplan ci-flow eqcheck early picture clean FORCE
+.PHONY: all synth floorplan grid place timing check-floorplan ci-flow equivalence early picture clean FORCE
 
-all: timing check-floorplan eqcheck picture
+all: timing check-floorplan equivalence picture
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that
@@ -128,27 +130,27 @@ $(BUILD)/place/check_floorplan.rpt: $(STAMPS)/check_floorplan
 	@mv $@.new $@ && tail -3 $@
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(STAMPS)/eqcheck: $(PLACE_DB) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_TEMPLATE) FORCE
+$(STAMPS)/equivalence: $(PLACE_DB) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_TEMPLATE) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(PREEQ_LANES))
 
-$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck
-	@rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/inputs
-	cp $(BUILD)/place/$(TOP).v $(BUILD)/eqcheck/inputs/netlist.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/inputs/stages
-	$(call REFERENCE,$(BUILD)/eqcheck/inputs/reference.v) > $(BUILD)/eqcheck/reference.log 2>&1
-	$(call EQUIVALENCE_JOB,$(BUILD)/eqcheck)
-	$(call EQUIVALENT,$(BUILD)/eqcheck) > $(BUILD)/eqcheck/eqcheck.log 2>&1 \
-	    || { tail -20 $(BUILD)/eqcheck/eqcheck.log; exit 1; }
-	@tail -3 $(BUILD)/eqcheck/eqcheck.log
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence
+	@rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/inputs
+	cp $(BUILD)/place/$(TOP).v $(BUILD)/equivalence/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/inputs/stages
+	$(call REFERENCE,$(BUILD)/equivalence/inputs/reference.v) > $(BUILD)/equivalence/reference.log 2>&1
+	$(call EQUIVALENCE_JOB,$(BUILD)/equivalence)
+	$(call EQUIVALENT,$(BUILD)/equivalence) > $(BUILD)/equivalence/check.log 2>&1 \
+	    || { tail -20 $(BUILD)/equivalence/check.log; exit 1; }
+	@tail -3 $(BUILD)/equivalence/check.log
 	@touch $@
 
 # CI: SYNTHESIS TO PLACEMENT, CHECKS AND EQUIVALENCE
 ci-flow:
 	@mkdir -p $(BUILD)
 	@: > $(BUILD)/ci_times.txt
-	@for target in synth floorplan grid place timing check-floorplan eqcheck; do \
+	@for target in synth floorplan grid place timing check-floorplan equivalence; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$target || exit 1; \
 	    echo "$$target $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_times.txt; \
@@ -171,5 +173,5 @@ $(BUILD)/place/$(TOP).png: $(STAMPS)/picture
 	$(call SHRINK,$(BUILD)/place/full.png,$@,742) >> $(BUILD)/place/picture.log 2>&1
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/eqcheck \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/early $(STAMPS) $(BUILD)/ci_times.txt
