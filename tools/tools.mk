@@ -26,7 +26,7 @@ UNMATCHED_CONSTRAINT = grep -E 'STA-(0349|035[0-9]|036[0-9]|047[0-9])' $(1)
 # The reference is the RTL written as word-level cells, with the SRAMs as boxes. The job
 # lists every input clock, holds the scan muxes in functional mode by scan_en, and turns
 # the rule against new clock pulses off, since the block has several related clocks.
-REFERENCE = $(SYNTHESIS) ref --top $(TOP) -G PREEQ_LANES=$(PREEQ_LANES) \
+REFERENCE = $(SYNTHESIS) ref --threads $(THREADS) --top $(TOP) -G PREEQ_LANES=$(PREEQ_LANES) \
     $(addprefix --lib ,$(LIB_FILES)) -o $(1) $(RTL_FILES)
 
 EQUIVALENCE_TEMPLATE := tools/eqcheck/job.yaml.in
