@@ -41,7 +41,8 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
-.PHONY: all synth floorplan grid place timing check-floorplan ci-flow equivalence early picture clean FORCE
+.PHONY: all synth floorplan grid place timing check-floorplan ci-flow ci equivalence early picture \
+    clean FORCE
 
 all: timing check-floorplan equivalence picture
 
@@ -156,6 +157,8 @@ ci-flow:
 	    echo "$$target $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_times.txt; \
 	done
 	@cat $(BUILD)/ci_times.txt
+
+ci: ci-flow
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)
