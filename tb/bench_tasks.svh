@@ -9,11 +9,11 @@
         repeat (count) @(negedge clk_dsp);
     endtask
 
-    // Drives div_sync so that the edge it is sampled on is the last clk_dsp
-    // edge before a clk_ctl edge, the phase that the dividers already run at.
+    // Drives div_sync so that the edge it is sampled on is two clk_dsp edges
+    // before a clk_ctl edge, the phase that the dividers already run at.
     task automatic pulse_div_sync();
         if (phase_known)
-            while (divider_phase != 2)
+            while (divider_phase != 1)
                 @(negedge clk_dsp);
         else
             @(negedge clk_dsp);

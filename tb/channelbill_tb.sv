@@ -130,6 +130,7 @@ module channelbill_tb;
     int      divider_phase = 0;            // 0 at a clk_ctl edge, even at a clk_est edge
     bit      phase_known   = 1'b0;
     bit      sync_sampled  = 1'b0;
+    bit      sync_delayed  = 1'b0;
     bit      est_edge      = 1'b0;         // the last clk_dsp edge was a clk_est edge
     bit      ctl_edge      = 1'b0;         // and a clk_ctl edge
     logic    est_tick      = 1'b0;
@@ -152,16 +153,18 @@ module channelbill_tb;
         end
     end
 
-    // The divided clocks rise on the clk_dsp edge after the one that samples
-    // div_sync high, so the bench keeps its own phase count from that pulse.
+    // The divided clocks rise on the second clk_dsp edge after the one that
+    // samples div_sync high, so the bench keeps its own phase count from that
+    // pulse.
     function automatic void dsp_rise();
         sample_ports();
-        if (sync_sampled) begin
+        if (sync_delayed) begin
             divider_phase = 0;
             phase_known = 1'b1;
         end else begin
             divider_phase = (divider_phase + 1) % 4;
         end
+        sync_delayed = sync_sampled;
         sync_sampled = div_sync;
         est_edge = phase_known && (divider_phase % 2 == 0);
         ctl_edge = phase_known && (divider_phase == 0);

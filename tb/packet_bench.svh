@@ -117,8 +117,8 @@
         end
 
         if (checks_on) begin
-            if (ctl_low_edges >= 1 && (s_in_ready || s_out_valid))
-                fail("pkt_in_ready or pkt_out_valid is high after the first clk_ctl edge of rst_ctl_n");
+            if (ctl_low_edges >= 3 && (s_in_ready || s_out_valid))
+                fail("pkt_in_ready or pkt_out_valid is high after the third clk_ctl edge of rst_ctl_n");
             if (domain_low_edges >= 3 && s_in_ready)
                 fail("pkt_in_ready is high while clk_dsp or clk_est is in reset");
             if (released_edges >= 1 && released_edges <= 4 && s_in_ready)

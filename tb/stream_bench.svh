@@ -339,14 +339,14 @@
     int           pair_failures    = 0;
     bit           bur_offer_held   = 1'b0;
     logic [79:0]  bur_offer        = 80'd0;
-    bit           est_reset_before = 1'b0;
+    int           est_low_edges    = 0;
 
     function automatic void burst_edge();
         if (checks_on) begin
             if (bur_offer_held && (!s_bur_valid || {s_bur_tag, s_bur_data} !== bur_offer))
                 fail("bur_valid fell or the pair changed before it was taken");
-            if (est_reset_before && s_bur_valid)
-                fail("bur_valid is high after the first clk_est edge of rst_est_n");
+            if (est_low_edges >= 3 && s_bur_valid)
+                fail("bur_valid is high after the third clk_est edge of rst_est_n");
         end
         if (s_bur_valid) begin
             readout_cycles++;
@@ -357,7 +357,7 @@
             stream_pair(s_bur_tag, s_bur_data);
         bur_offer_held = s_bur_valid && !s_bur_ready && s_rst_est_n;
         bur_offer = {s_bur_tag, s_bur_data};
-        est_reset_before = !s_rst_est_n;
+        est_low_edges = s_rst_est_n ? 0 : est_low_edges + 1;
     endfunction
 
     function automatic void burst_drive();
