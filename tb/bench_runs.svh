@@ -134,6 +134,7 @@
         channel = arm_mem[0];
         start_update(NO_DATA);
         read_coefficients(0, PAIRS, NO_DATA);
+        check_offset(64'd0);
 
         // first probe
         arm_probe(channel, arm_mem[1], OK);
@@ -155,6 +156,7 @@
         arm_probe(channel, again, OK);
         arm_probe(channel, again, BUSY);
         start_update(BUSY);
+        check_coefficients(500, 64);
         fe_play(0, fe_lines, 4'hF);
         wait_stream(lines_cycles(fe_lines));
         dsp_cycles(1000);
@@ -328,6 +330,10 @@
         garbage(1);
         transact(BAD_LENGTH, 0);
         good_request();
+        build(8, 1, 7, 2);
+        garbage(2);
+        transact(BAD_OPCODE, 0);
+        good_request();
         build(OP_STATUS, 0, 0, 0);
         spoil_header(0);
         transact(BAD_HEADER, 0);
@@ -342,6 +348,12 @@
             transact(BAD_HEADER, 0);
             good_request();
         end
+
+        // fields that the opcode does not use are echoed
+        build(OP_STATUS, 2, 16'h1234, 0);
+        transact(OK, 3);
+        build(OP_OFFSET, 3, 16'hABCD, 0);
+        transact(OK, 1);
 
         // values out of range
         write_config(0, 3, 1, BAD_VALUE);

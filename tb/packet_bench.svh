@@ -18,8 +18,7 @@
     bit           in_offered     = 1'b0;
     int           in_gap_percent = 0;
     longint       in_words_taken = 0;
-    longint       req_first_taken [int];     // clk_ctl cycle of each request's first word
-    longint       req_taken [int];           // and of its last word
+    longint       req_taken [int];           // clk_ctl edge that took each request's last word
     int           request_count  = 0;
     int           next_tag       = 1;
 
@@ -36,10 +35,10 @@
     longint       out_offer_cycle   = 0;
     bit           out_offer_held    = 1'b0;
     logic [64:0]  out_offer         = 65'd0;
-    int           responses_done      = 0;
-    int           responses_waited    = 0;
-    bit           unchecked_traffic   = 1'b0;   // random traffic: only the handshakes are checked
-    longint       last_response_end   = 0;
+    int           responses_done    = 0;
+    int           responses_waited  = 0;
+    bit           unchecked_traffic = 1'b0;  // random traffic: only the handshakes are checked
+    longint       last_response_end = 0;
 
     int           exp_request [$];
     logic [63:0]  exp_header [$];
@@ -77,12 +76,8 @@
         // request word taken
         if (s_in_valid && s_in_ready) begin
             in_words_taken++;
-            if (in_word_owner >= 0) begin
-                if (!req_first_taken.exists(in_word_owner))
-                    req_first_taken[in_word_owner] = ctl_cycle;
-                if (in_word[64])
-                    req_taken[in_word_owner] = ctl_cycle;
-            end
+            if (in_word_owner >= 0 && in_word[64])
+                req_taken[in_word_owner] = ctl_cycle;
             in_offered = 1'b0;
         end
 
@@ -91,9 +86,10 @@
             fail("pkt_out_valid fell or the word changed before it was taken");
         out_offer_held = s_out_valid && !s_out_ready && s_rst_ctl_n;
         out_offer = {s_out_last, s_out_data};
+        // the word was put on the port at the previous clk_ctl edge
         if (s_out_valid && !out_offer_seen) begin
             out_offer_seen = 1'b1;
-            out_offer_cycle = ctl_cycle;
+            out_offer_cycle = ctl_cycle - 1;
         end
         if (s_out_valid && s_out_ready) begin
             out_words_taken++;
@@ -105,7 +101,6 @@
             end
         end
 
-        // ready and valid around resets
         // a word offered after a reset must be taken soon
         if (accept_watch && s_in_valid) begin
             if (s_in_ready) begin
@@ -116,6 +111,7 @@
             end
         end
 
+        // ready and valid around resets
         if (checks_on) begin
             if (ctl_low_edges >= 3 && (s_in_ready || s_out_valid))
                 fail("pkt_in_ready or pkt_out_valid is high after the third clk_ctl edge of rst_ctl_n");
