@@ -178,6 +178,10 @@
         check_offset(offset_mem[0]);
         start_update(NO_DATA);
         check_probe_status(channel, coef_status_mem[0]);
+
+        // a zero symbol, then an impulse
+        synthetic_probe(channel, 1'b0);
+        synthetic_probe(channel, 1'b1);
     endtask
 
     // BACKPRESSURE

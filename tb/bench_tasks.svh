@@ -233,6 +233,100 @@
         check_word("status word 2", status_word[2], offset_mem[0], 64'hFFFF_FFFF_FFFF_FFFF);
     endtask
 
+    // PROBE OF A SYMBOL THE BENCH CAN WORK OUT
+    // A zero symbol gives a zero average, zero coefficients and no valid
+    // offset. An impulse gives +-1 in every estimate, so every coefficient
+    // saturates, and the offset comes from the pattern's sign changes.
+    bit           pattern [SIZE];
+
+    function automatic void make_pattern(int seed);
+        logic [15:0] state;
+        state = seed[15:0];
+        for (int k = 0; k < SIZE; k++) begin
+            pattern[k] = state[0];
+            state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+        end
+    endfunction
+
+    function automatic logic [63:0] impulse_offset_word();
+        longint x;
+        longint y;
+        longint angle;
+        longint step;
+        longint turn;
+        x = 0;
+        for (int k = 0; k < SIZE - 1; k++)
+            x += (pattern[k] == pattern[k + 1]) ? 1 : -1;
+        if (x == 0)
+            return 64'h1_0000_0000;
+        y = 0;
+        angle = 0;
+        if (x < 0) begin
+            x = -x;
+            angle = 64'sd1 << 17;
+        end
+        for (int i = 0; i < 18; i++) begin
+            step = longint'($floor($atan(2.0 ** (-i)) * 262144.0 / (2.0 * 3.14159265358979323846) + 0.5));
+            if (y >= 0) begin
+                turn = x + (y >>> i);
+                y = y - (x >>> i);
+                angle += step;
+            end else begin
+                turn = x - (y >>> i);
+                y = y + (x >>> i);
+                angle -= step;
+            end
+            x = turn;
+        end
+        angle = ((angle + (64'sd1 << 17)) % (64'sd1 << 18) + (64'sd1 << 18)) % (64'sd1 << 18) - (64'sd1 << 17);
+        return {23'd0, 1'b1, 8'd1, 32'(-angle)};
+    endfunction
+
+    function automatic logic [31:0] synthetic_coefficient(bit impulse, int k);
+        if (!impulse)
+            return 32'd0;
+        return pattern[k] ? 32'h8000_0000 : 32'h7FFF_0000;
+    endfunction
+
+    task automatic synthetic_probe(int channel, bit impulse);
+        int number;
+        int first;
+        logic [63:0] offset;
+        logic [63:0] word1;
+        number = marks_sent[channel];
+        arm_probe(channel, arm_word(number, 1, 16'hB00F, 0), OK);
+        fe_play_synthetic(channel, impulse);
+        wait_stream(lines_cycles(bench_cp[channel] + SIZE));
+        dsp_cycles(1000);
+        make_pattern(16'hB00F);
+        offset = impulse ? impulse_offset_word() : 64'h1_0000_0000;
+        word1 = 64'(channel) << 1 | 64'd1 << 3;
+        read_status(channel);
+        check_word("status word 1 after a synthetic probe", status_word[1], word1 | 64'd1 << 11, 64'hFFFF_FFFF_FFFF_FFFF);
+        check_word("status word 2 after a synthetic probe", status_word[2], offset, offset_mask(offset));
+        start_update(OK);
+        read_status(channel);
+        check_word("status word 1 after a synthetic update", status_word[1], word1 | 64'd1 << 12, 64'hFFFF_FFFF_FFFF_FFFF);
+        for (int part = 0; part < 2; part++) begin
+            first = part * (PAIRS - 64);
+            read_coefficients(first, 64, OK);
+            for (int j = 0; j < reply.size(); j++)
+                if (reply[j] !== {synthetic_coefficient(impulse, 2 * (first + j) + 1), synthetic_coefficient(impulse, 2 * (first + j))}) begin
+                    fail($sformatf("synthetic probe: coefficient pair %0d is %h", first + j, reply[j]));
+                    break;
+                end
+        end
+        build(OP_OFFSET, 0, 0, 0);
+        transact(OK, 1);
+        if (reply.size() == 1)
+            check_word("timing offset after a synthetic probe", reply[0], offset, offset_mask(offset));
+    endtask
+
+    // The offset field means nothing while bit 40 is clear.
+    function automatic logic [63:0] offset_mask(logic [63:0] offset);
+        return offset[40] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_0000_0000;
+    endfunction
+
     // END OF RUN
     function automatic void final_checks();
         if (exp_request.size() != 0)

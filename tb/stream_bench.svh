@@ -152,11 +152,18 @@
     int           expected_symbols = 0;        // complete, enabled, not optional
 
     // FE PROGRAM
-    int           fe_segment_first [$];        // fe line, or -1 for invalid beats, -2 for valid beats without marks
+    localparam int FE_INVALID = -1;            // beats with fe_valid low
+    localparam int FE_JUNK    = -2;            // valid beats without marks
+    localparam int FE_ZERO    = -3;            // a symbol of zero samples
+    localparam int FE_IMPULSE = -4;            // zero samples but (1, 0) at body sample 0
+
+    int           fe_segment_first [$];        // fe line, or one of the kinds above
     int           fe_segment_count [$];
     logic [3:0]   fe_segment_mask [$];
     int           fe_cursor        = 0;
     int           fe_remaining     = 0;
+    int           fe_length        = 0;
+    int           impulse_beat     = 0;
     logic [3:0]   fe_mask          = 4'd0;
     bit           fe_offered       = 1'b0;
     int           fe_offered_line  = -1;
@@ -219,7 +226,7 @@
                 marks_sent[c]++;
                 play_number[c] = s;
                 play_state[c][s] = PLAY_OPEN;
-                play_source[c][s] = fe_offered_line >= 0 ? case_symbol_at(c, fe_offered_line) : -1;
+                play_source[c][s] = fe_offered_line >= 0 ? case_symbol_at(c, fe_offered_line) : fe_offered_line;
                 play_enabled[c][s] = bench_enabled[c];
                 play_mark_cycle[c][s] = dsp_cycle;
                 beats_left[c] = bench_cp[c] + SIZE;
@@ -232,6 +239,10 @@
                     play_last_cycle[c][s] = dsp_cycle;
                     if (!play_enabled[c][s]) begin
                         play_state[c][s] = PLAY_IGNORED;
+                    end else if (play_source[c][s] == FE_ZERO || play_source[c][s] == FE_IMPULSE) begin
+                        play_state[c][s] = PLAY_EXPECTED;
+                        if (!play_optional[c][s])
+                            expected_symbols++;
                     end else if (play_source[c][s] < 0 || case_pair_first[c][play_source[c][s]] < 0) begin
                         play_state[c][s] = PLAY_IGNORED;
                         fail($sformatf("bench: channel %0d symbol %0d is complete but the case has no pairs for it", c, s));
@@ -250,6 +261,7 @@
         while (fe_remaining == 0 && fe_segment_count.size() > 0) begin
             fe_cursor = fe_segment_first.pop_front();
             fe_remaining = fe_segment_count.pop_front();
+            fe_length = fe_remaining;
             fe_mask = fe_segment_mask.pop_front();
         end
         if (fe_remaining == 0) begin
@@ -260,8 +272,13 @@
             fe_data = {$urandom, $urandom, $urandom, $urandom};
             return;
         end
-        if (fe_cursor < 0) begin
-            line = {3'd0, fe_cursor == -2, 4'd0, $urandom, $urandom, $urandom, $urandom};
+        if (fe_cursor <= FE_ZERO) begin
+            line = {3'd0, 1'b1, fe_remaining == fe_length ? 4'hF : 4'h0, 128'd0};
+            if (fe_cursor == FE_IMPULSE && fe_length - fe_remaining == impulse_beat)
+                line[127:0] = {4{32'h0001_0000}};
+            fe_offered_line = fe_cursor;
+        end else if (fe_cursor < 0) begin
+            line = {3'd0, fe_cursor == FE_JUNK, 4'd0, $urandom, $urandom, $urandom, $urandom};
             fe_offered_line = -1;
         end else begin
             line = fe_mem[fe_cursor];
@@ -287,7 +304,14 @@
     endfunction
 
     function automatic void fe_idle(int count, bit valid);
-        fe_play(valid ? -2 : -1, count, 4'd0);
+        fe_play(valid ? FE_JUNK : FE_INVALID, count, 4'd0);
+    endfunction
+
+    // Its transform is known without the model: all zero, or (1, 0) in
+    // every bin, with exponent 0.
+    function automatic void fe_play_synthetic(int c, bit impulse);
+        impulse_beat = bench_cp[c];
+        fe_play(impulse ? FE_IMPULSE : FE_ZERO, bench_cp[c] + SIZE, 4'd1 << c);
     endfunction
 
     // Drops what is left of the program; the beat on the port is still taken.
@@ -441,13 +465,17 @@
 
         // compare with the case
         source = play_source[c][s];
-        if (source < 0 || case_pair_first[c][source] < 0 || rx_index[c] >= PAIRS) begin
+        if (source == FE_ZERO || source == FE_IMPULSE) begin
+            expected = {2'(c), rx_index[c] == 0, rx_index[c] == PAIRS - 1, 5'd0, s[6:0],
+                        source == FE_IMPULSE ? 64'h0001_0000_0001_0000 : 64'd0};
+        end else if (source < 0 || case_pair_first[c][source] < 0 || rx_index[c] >= PAIRS) begin
             pair_fail($sformatf("channel %0d symbol %0d: pair %0d has nothing to compare with", c, s, rx_index[c]));
             return;
+        end else begin
+            line = chan_lines[c][case_pair_first[c][source] + rx_index[c]];
+            expected = bur_mem[line];
+            expected[70:64] = s[6:0];
         end
-        line = chan_lines[c][case_pair_first[c][source] + rx_index[c]];
-        expected = bur_mem[line];
-        expected[70:64] = s[6:0];
         if ({tag, data} !== expected)
             pair_fail($sformatf("channel %0d symbol %0d pair %0d: got tag %h data %h, expected tag %h data %h",
                                 c, s, rx_index[c], tag, data, expected[79:64], expected[63:0]));
