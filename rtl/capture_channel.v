@@ -2,6 +2,7 @@
 module capture_channel (
     input  wire          clk_dsp,
     input  wire          dsp_reset,
+    input  wire          full_reset,       // every domain in reset together
     input  wire          flush,         // FIFO flush, drop up to the next fe_start
     input  wire          scan_en,
 
@@ -197,15 +198,21 @@ module capture_channel (
     reg [6:0] capture_symbol;
     reg [6:0] finish_symbol;
 
+    // Symbol numbers and counters run from a full reset, so that tags and
+    // status stay continuous across a reset of one domain.
+    always @(posedge clk_dsp) begin
+        if (full_reset)
+            symbol_number <= 7'd0;
+        else if (start & ~dsp_reset)
+            symbol_number <= symbol_number + 7'd1;
+    end
+
     always @(posedge clk_dsp) begin
         if (dsp_reset) begin
             fill_buf <= 1'b0;
-            symbol_number <= 7'd0;
             capture_symbol <= 7'd0;
             finish_symbol <= 7'd0;
         end else begin
-            if (start)
-                symbol_number <= symbol_number + 7'd1;
             if (accept)
                 capture_symbol <= symbol_number;
             if (last) begin
@@ -232,7 +239,7 @@ module capture_channel (
 
     // COUNTERS
     always @(posedge clk_dsp) begin
-        if (dsp_reset) begin
+        if (full_reset) begin
             drop_count <= 16'd0;
             symbol_count <= 16'd0;
         end else begin

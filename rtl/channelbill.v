@@ -116,6 +116,7 @@ module channelbill #(
         .clk_dsp           (clk_dsp),
         .dsp_reset         (dsp_reset),
         .fe_reset_dsp      (fe_reset_dsp),
+        .full_reset        (all_reset_dsp),
         .scan_en           (scan_en),
         .cfg_enable        (cfg_enable),
         .cfg_cp_len        (cfg_cp_len),

@@ -11,6 +11,7 @@ module frontend (
     // CLK_DSP DOMAIN
     input  wire          clk_dsp,
     input  wire          dsp_reset,
+    input  wire          full_reset,       // every domain in reset together
     input  wire          fe_reset_dsp,
     input  wire          scan_en,
 
@@ -112,6 +113,7 @@ module frontend (
     capture_channel u_channel_0 (
         .clk_dsp       (clk_dsp),
         .dsp_reset     (dsp_reset),
+        .full_reset    (full_reset),
         .flush         (flush),
         .scan_en       (scan_en),
         .beat_valid    (beat_valid),
@@ -144,6 +146,7 @@ module frontend (
     capture_channel u_channel_1 (
         .clk_dsp       (clk_dsp),
         .dsp_reset     (dsp_reset),
+        .full_reset    (full_reset),
         .flush         (flush),
         .scan_en       (scan_en),
         .beat_valid    (beat_valid),
@@ -176,6 +179,7 @@ module frontend (
     capture_channel u_channel_2 (
         .clk_dsp       (clk_dsp),
         .dsp_reset     (dsp_reset),
+        .full_reset    (full_reset),
         .flush         (flush),
         .scan_en       (scan_en),
         .beat_valid    (beat_valid),
@@ -208,6 +212,7 @@ module frontend (
     capture_channel u_channel_3 (
         .clk_dsp       (clk_dsp),
         .dsp_reset     (dsp_reset),
+        .full_reset    (full_reset),
         .flush         (flush),
         .scan_en       (scan_en),
         .beat_valid    (beat_valid),
