@@ -7,6 +7,14 @@ synth = "build/flow/synth/channelbill.v"
 def = "build/flow/final/channelbill.def"
 gds = "build/flow/final/channelbill.gds"
 
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
