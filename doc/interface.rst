@@ -433,6 +433,7 @@ to an arm returns at once with ``OK``; progress is seen in status.
 An update computes a coefficient for every subcarrier from the average and
 replaces the average by it. Its response is sent when it is finished, at most
 4,096 / lanes + 64 clk_est cycles after the request reaches the estimator.
+The block has one lane, so the bound is 4,160 clk_est cycles.
 After a full update the coefficients are valid and the estimates are not, so a
 second update is rejected with ``NO_DATA`` until another probe completes.
 

@@ -361,6 +361,37 @@ counted as free area. At 345 x 258 um the free area is 89,010 - 64,255 =
 kit's average cell size. The outline is fixed at RTL freeze from the first full
 synthesis, with the keep-outs and the expected hold cells in the sizing.
 
+The first full synthesis (run r02, slow corner, mission clock, every register
+kept under its name) gave these counts for each pre-equalizer lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Registers
+   * - 1
+     - 80,612
+     - 19,659
+   * - 2
+     - 88,905
+     - 21,394
+   * - 3
+     - 97,263
+     - 23,133
+   * - 4
+     - 106,743
+     - 24,872
+
+Every count is well above the planned 52,000, so we set ``PREEQ_LANES`` to 1,
+the count nearest the plan. An update then takes up to 4,096 + 64 clk_est
+cycles, which misses the update goal that assumes two lanes. That goal stands
+open in the sign-off list of open items. Two causes dominate the count. The
+kit's scan flops have only an inverted output, and since registers keep their
+polarity for the equivalence checks, most of them have an inverter behind
+them (18,288 inverters beside 22,642 flops at two lanes). The front end's eight
+window multipliers and the engine's four complex multipliers come next.
+
 Power
 -----
 

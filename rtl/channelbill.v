@@ -1,6 +1,6 @@
 // Four-channel OFDMA upstream pre-processor, top level.
 module channelbill #(
-    parameter PREEQ_LANES = 2
+    parameter PREEQ_LANES = 1
 ) (
     // CLOCKS AND RESETS
     input  wire          clk_dsp,

@@ -51,8 +51,8 @@
         start_update(OK);
         update = 2 * reply_latency;
         $display("FIGURE update_cycles %0d", update);
-        if (update > 2112)
-            fail($sformatf("update took %0d clk_est cycles, bound 2112", update));
+        if (update > 4160)
+            fail($sformatf("update took %0d clk_est cycles, bound 4160", update));
         check_probe_status(channel, coef_status_mem[0]);
         check_coefficients(0, PAIRS);
         check_offset(offset_mem[0]);

@@ -28,7 +28,7 @@ module channelbill_tb;
 
     // RESPONSE BOUNDS, CLK_CTL CYCLES
     localparam int RESPONSE_BOUND = 64;
-    localparam int UPDATE_BOUND   = 1056;     // 2,112 clk_est cycles
+    localparam int UPDATE_BOUND   = 2080;     // 4,160 clk_est cycles, one lane
     localparam int READY_BOUND    = 16;       // from a reset's end to the first word taken
 
     // PORTS
