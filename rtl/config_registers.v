@@ -17,8 +17,26 @@ module config_registers (
     reg [31:0] rolloff;             // 8 bits a channel
 
     // VALUE CHECK
-    wire [9:0] channel_cp_len  = cp_len[10*channel +: 10];
-    wire [7:0] channel_rolloff = rolloff[8*channel +: 8];
+    reg [9:0] channel_cp_len;
+    reg [7:0] channel_rolloff;
+
+    always @(*) begin
+        case (channel)
+            2'd0:    channel_cp_len = cp_len[9:0];
+            2'd1:    channel_cp_len = cp_len[19:10];
+            2'd2:    channel_cp_len = cp_len[29:20];
+            default: channel_cp_len = cp_len[39:30];
+        endcase
+    end
+
+    always @(*) begin
+        case (channel)
+            2'd0:    channel_rolloff = rolloff[7:0];
+            2'd1:    channel_rolloff = rolloff[15:8];
+            2'd2:    channel_rolloff = rolloff[23:16];
+            default: channel_rolloff = rolloff[31:24];
+        endcase
+    end
 
     always @(*) begin
         case (address)
@@ -42,10 +60,16 @@ module config_registers (
             cp_len  <= {4{10'd96}};
             rolloff <= 32'd0;
         end else if (accept) begin
-            case (address[1:0])
-                2'd0:    enable[channel]          <= value[0];
-                2'd1:    cp_len[10*channel +: 10] <= value[9:0];
-                default: rolloff[8*channel +: 8]  <= value[7:0];
+            case ({address[1:0], channel})
+                4'b01_00: cp_len[9:0]     <= value[9:0];
+                4'b01_01: cp_len[19:10]   <= value[9:0];
+                4'b01_10: cp_len[29:20]   <= value[9:0];
+                4'b01_11: cp_len[39:30]   <= value[9:0];
+                4'b10_00: rolloff[7:0]    <= value[7:0];
+                4'b10_01: rolloff[15:8]   <= value[7:0];
+                4'b10_10: rolloff[23:16]  <= value[7:0];
+                4'b10_11: rolloff[31:24]  <= value[7:0];
+                default:  enable[channel] <= value[0];
             endcase
         end
     end
