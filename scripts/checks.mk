@@ -1,0 +1,116 @@
+# The guard lets the checks run both from the Makefile that includes this file and from a
+# command line that names it.
+ifndef CHECKS_INCLUDED
+CHECKS_INCLUDED := 1
+
+include tools/own_checks.mk
+
+CHECKS := build/checks
+
+# INPUTS
+# The measurements read the database with clock trees, the scan shift the first database
+# with stitched chains, whose chain file lies beside it.
+CHECK_DB ?= $(BUILD)/cts/$(TOP).odb
+SCAN_DB ?= $(PLACE_DB)
+SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
+START_DEF ?= $(BUILD)/floorplan/$(TOP).def
+SPEF_FILE ?=
+export SPEF_FILE
+
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+
+# CORNERS
+# Each corner is timed in a session of its own, so no clock latency mixes two corners.
+LIB_FILES_ss := $(LIB_FILES)
+LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
+
+.PHONY: own-checks scan-shift reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+
+OWN_CHECKS := scan-shift reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+
+# ALL OWN CHECKS
+# Every check runs, so that one miss does not hide the others.
+own-checks:
+	@mkdir -p $(CHECKS)
+	@: > $(CHECKS)/own_checks.txt
+	@for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk $$check; \
+	    then echo "PASS $$check" >> $(CHECKS)/own_checks.txt; \
+	    else echo "FAIL $$check" >> $(CHECKS)/own_checks.txt; fi; \
+	done
+	@cat $(CHECKS)/own_checks.txt
+	@! grep -q '^FAIL' $(CHECKS)/own_checks.txt
+
+# SCAN SHIFT
+# The netlist is written from the stitched database, and each chain shifts a random
+# pattern from scan_in to scan_out with scan_mode and scan_en at 1.
+scan-shift: $(SCAN_DB)
+	@rm -rf $(CHECKS)/scan_shift && mkdir -p $(CHECKS)/scan_shift
+	@test -s $(SCAN_CHAINS) || { echo "no chain file $(SCAN_CHAINS)"; exit 1; }
+	INPUT_DB=$(SCAN_DB) NETLIST=$(CHECKS)/scan_shift/$(TOP).v \
+	    $(call ROUTE,scripts/write_netlist.tcl,$(CHECKS)/scan_shift/netlist.log) > /dev/null
+	tclsh scripts/cell_models.tcl $(CELL_MODELS) $(CHECKS)/scan_shift/cells.v
+	@printf '%s\n' $(CHECKS)/scan_shift/cells.v $(MACRO_MODELS) $(CHECKS)/scan_shift/$(TOP).v \
+	    scripts/scan_shift_tb.sv > $(CHECKS)/scan_shift/files.f
+	$(call SIMULATE,scan_shift_tb,$(CHECKS)/scan_shift/files.f,+chains=$(SCAN_CHAINS)) \
+	    > $(CHECKS)/scan_shift/shift.log 2>&1 || { grep -E "^chain|FAIL|rror" $(CHECKS)/scan_shift/shift.log; exit 1; }
+	@grep -E "^chain|SCAN SHIFT" $(CHECKS)/scan_shift/shift.log
+
+# RESET FROM X
+# The RTL starts from X, takes a full reset with div_sync and running clocks, and is read
+# through its ports only.
+reset-xcheck:
+	@rm -rf $(CHECKS)/reset_xcheck && mkdir -p $(CHECKS)/reset_xcheck
+	tclsh scripts/cell_models.tcl $(CELL_MODELS) $(CHECKS)/reset_xcheck/cells.v
+	@printf '%s\n' $(CHECKS)/reset_xcheck/cells.v $(MACRO_MODELS) $(RTL_FILES) \
+	    scripts/reset_xcheck_tb.sv > $(CHECKS)/reset_xcheck/files.f
+	$(call SIMULATE,reset_xcheck_tb,$(CHECKS)/reset_xcheck/files.f,-G PREEQ_LANES=$(PREEQ_LANES)) \
+	    > $(CHECKS)/reset_xcheck/reset.log 2>&1 || { grep -E "FAIL|rror" $(CHECKS)/reset_xcheck/reset.log; exit 1; }
+	@grep -E "^status|^timing|RESET XCHECK" $(CHECKS)/reset_xcheck/reset.log
+
+# CLOCK TREES
+# Skew within each domain and insertion from the clock ports, at each corner.
+clock-tree: clock-tree-ss clock-tree-ff
+
+clock-tree-%: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	LIB_FILES="$(LIB_FILES_$*)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=$* \
+	    REPORT=$(CHECKS)/clock_tree_$*.rpt \
+	    $(call ROUTE,scripts/clock_tree.tcl,$(CHECKS)/clock_tree_$*.log) > /dev/null \
+	    || { cat $(CHECKS)/clock_tree_$*.rpt 2>/dev/null || tail -5 $(CHECKS)/clock_tree_$*.log; exit 1; }
+	@cat $(CHECKS)/clock_tree_$*.rpt
+
+# CROSSING ARRIVALS
+# Both corners are measured before the verdict, so the report always holds both.
+crossing-arrivals: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/crossing_arrivals*
+	@status=0; \
+	LIB_FILES="$(LIB_FILES_ss)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=ss \
+	    REPORT=$(CHECKS)/crossing_arrivals_ss.txt \
+	    $(call ROUTE,scripts/crossing_arrivals.tcl,$(CHECKS)/crossing_arrivals_ss.log) > /dev/null || status=1; \
+	LIB_FILES="$(LIB_FILES_ff)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=ff \
+	    REPORT=$(CHECKS)/crossing_arrivals_ff.txt \
+	    $(call ROUTE,scripts/crossing_arrivals.tcl,$(CHECKS)/crossing_arrivals_ff.log) > /dev/null || status=1; \
+	grep -h "^crossing_arrivals\|^Error" $(CHECKS)/crossing_arrivals_ss.log $(CHECKS)/crossing_arrivals_ff.log; \
+	tclsh scripts/crossing_report.tcl $(CHECKS)/crossing_arrivals_ss.txt \
+	    $(CHECKS)/crossing_arrivals_ff.txt $(CHECKS)/crossing_arrivals.rpt || status=1; \
+	exit $$status
+
+# SLVT SHARE AND STARTING UTILIZATION
+# Both come from the placed-design check, run on the database with clock trees.
+$(CHECKS)/check_floorplan.rpt: $(CHECK_DB) $(START_DEF) scripts/check_floorplan.tcl FORCE
+	@mkdir -p $(CHECKS) && rm -f $@
+	-INPUT_DB=$(CHECK_DB) START_DEF=$(START_DEF) REPORT=$@ \
+	    $(call ROUTE,scripts/check_floorplan.tcl,$(CHECKS)/check_floorplan.log) > /dev/null
+
+slvt-share: $(CHECKS)/check_floorplan.rpt
+	@grep -E "^(PASS|FAIL|OPEN) +slvt_share " $< || { echo "no SLVT share in $<"; exit 1; }
+	@grep -qE "^PASS +slvt_share " $<
+
+utilization: $(CHECKS)/check_floorplan.rpt
+	@grep -E "^(PASS|FAIL|OPEN) +utilization " $< || { echo "no utilization in $<"; exit 1; }
+	@grep -qE "^PASS +utilization " $<
+
+endif
