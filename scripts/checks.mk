@@ -25,9 +25,10 @@ MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/veril
 LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
-.PHONY: own-checks scan-shift reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+.PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
+    utilization
 
-OWN_CHECKS := scan-shift reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization
 
 # ALL OWN CHECKS
 # Every check runs, so that one miss does not hide the others.
@@ -56,6 +57,16 @@ scan-shift: $(SCAN_DB)
 	$(call SIMULATE,scan_shift_tb,$(CHECKS)/scan_shift/files.f,+chains=$(SCAN_CHAINS)) \
 	    > $(CHECKS)/scan_shift/shift.log 2>&1 || { grep -E "^chain|FAIL|rror" $(CHECKS)/scan_shift/shift.log; exit 1; }
 	@grep -E "^chain|SCAN SHIFT" $(CHECKS)/scan_shift/shift.log
+
+# SCAN ENABLE TREE
+# The tree that repair builds for scan_en is checked in shift mode, on the database with
+# clock trees.
+scan-enable: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/shift.sdc REPORT=$(CHECKS)/scan_enable.rpt \
+	    $(call ROUTE,scripts/scan_enable.tcl,$(CHECKS)/scan_enable.log) > /dev/null \
+	    || { cat $(CHECKS)/scan_enable.rpt 2>/dev/null || tail -5 $(CHECKS)/scan_enable.log; exit 1; }
+	@cat $(CHECKS)/scan_enable.rpt
 
 # RESET FROM X
 # The RTL starts from X, takes a full reset with div_sync and running clocks, and is read
