@@ -21,7 +21,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/verilog/fakeram_256x128.v
 
 # CORNERS
-# Each corner is timed in a session of its own, so no clock latency mixes two corners.
+# Each corner is timed in a session of its own, so that no clock latency mixes two corners.
 LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
@@ -80,30 +80,29 @@ reset-xcheck:
 	    > $(CHECKS)/reset_xcheck/reset.log 2>&1 || { grep -E "FAIL|rror" $(CHECKS)/reset_xcheck/reset.log; exit 1; }
 	@grep -E "^status|^timing|RESET XCHECK" $(CHECKS)/reset_xcheck/reset.log
 
-# CLOCK TREES
-# Skew within each domain and insertion from the clock ports, at each corner.
-clock-tree: clock-tree-ss clock-tree-ff
+# MEASUREMENTS AT ONE CORNER
+# $(1) is the script, $(2) the corner and $(3) the report's suffix.
+MEASURE = LIB_FILES="$(LIB_FILES_$(2))" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc \
+    CORNER=$(2) REPORT=$(CHECKS)/$(1)_$(2).$(3) \
+    $(call ROUTE,scripts/$(1).tcl,$(CHECKS)/$(1)_$(2).log) > /dev/null
 
-clock-tree-%: $(CHECK_DB)
-	@mkdir -p $(CHECKS)
-	LIB_FILES="$(LIB_FILES_$*)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=$* \
-	    REPORT=$(CHECKS)/clock_tree_$*.rpt \
-	    $(call ROUTE,scripts/clock_tree.tcl,$(CHECKS)/clock_tree_$*.log) > /dev/null \
-	    || { cat $(CHECKS)/clock_tree_$*.rpt 2>/dev/null || tail -5 $(CHECKS)/clock_tree_$*.log; exit 1; }
-	@cat $(CHECKS)/clock_tree_$*.rpt
+# CLOCK TREES
+# Skew within each domain and insertion from the clock ports. Both corners are measured
+# before the verdict.
+clock-tree: $(CHECK_DB)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_tree_*
+	@status=0; \
+	$(call MEASURE,clock_tree,ss,rpt) || status=1; \
+	$(call MEASURE,clock_tree,ff,rpt) || status=1; \
+	cat $(CHECKS)/clock_tree_ss.rpt $(CHECKS)/clock_tree_ff.rpt || status=1; \
+	exit $$status
 
 # CROSSING ARRIVALS
-# Both corners are measured before the verdict, so the report always holds both.
 crossing-arrivals: $(CHECK_DB)
-	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/crossing_arrivals*
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/crossing_arrivals*
 	@status=0; \
-	LIB_FILES="$(LIB_FILES_ss)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=ss \
-	    REPORT=$(CHECKS)/crossing_arrivals_ss.txt \
-	    $(call ROUTE,scripts/crossing_arrivals.tcl,$(CHECKS)/crossing_arrivals_ss.log) > /dev/null || status=1; \
-	LIB_FILES="$(LIB_FILES_ff)" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CORNER=ff \
-	    REPORT=$(CHECKS)/crossing_arrivals_ff.txt \
-	    $(call ROUTE,scripts/crossing_arrivals.tcl,$(CHECKS)/crossing_arrivals_ff.log) > /dev/null || status=1; \
+	$(call MEASURE,crossing_arrivals,ss,txt) || status=1; \
+	$(call MEASURE,crossing_arrivals,ff,txt) || status=1; \
 	grep -h "^crossing_arrivals\|^Error" $(CHECKS)/crossing_arrivals_ss.log $(CHECKS)/crossing_arrivals_ff.log; \
 	tclsh scripts/crossing_report.tcl $(CHECKS)/crossing_arrivals_ss.txt \
 	    $(CHECKS)/crossing_arrivals_ff.txt $(CHECKS)/crossing_arrivals.rpt || status=1; \
