@@ -8,3 +8,4 @@ r05_band_fences,placement,func,-128.3,-413.5,15.0,0.1006,,,e362f24
 r05_band_fences,placement,func,42.1,0.0,15.0,0.1006,,,e362f24
 r06_gated_dividers,placement,func,43.1,0.0,15.0,0.091,,16792,e362f24
 r06_gated_dividers,placement,shift,4708.5,0.0,15.0,0.091,,16792,e362f24
+r07_scan_and_own_checks,placement (stitched chains),func,-1849.8,-53973.6,,,,,ec594eb
