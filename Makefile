@@ -41,10 +41,10 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
-.PHONY: all synth floorplan grid place timing check-floorplan ci-flow ci equivalence early picture \
-    clean FORCE
+.PHONY: all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
+    picture clean FORCE
 
-all: timing check-floorplan equivalence picture
+all: timing congestion check-floorplan equivalence picture
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that
@@ -118,6 +118,18 @@ $(BUILD)/place/timing_%.rpt: $(STAMPS)/timing_%
 	@if $(call UNMATCHED_CONSTRAINT,$(BUILD)/place/timing_$*.log); then exit 1; fi
 	@mv $@.new $@ && grep -E "^(mode|wns|tns|hold_wns)" $@
 
+# CONGESTION
+congestion: $(BUILD)/place/congestion.rpt
+
+$(STAMPS)/congestion: $(PLACE_DB) flow/settings.tcl flow/setup.tcl flow/congestion.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/place/congestion.rpt: $(STAMPS)/congestion
+	INPUT_DB=$(PLACE_DB) SDC_FILE=constraints/func.sdc REPORT=$@ \
+	    $(call ROUTE,flow/congestion.tcl,$(BUILD)/place/congestion.log) > /dev/null \
+	    || { tail -5 $(BUILD)/place/congestion.log; exit 1; }
+	@grep -E "^Total " $(BUILD)/place/congestion.log
+
 # PLACED-DESIGN CHECK
 check-floorplan: $(BUILD)/place/check_floorplan.rpt
 
@@ -151,7 +163,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 ci-flow:
 	@mkdir -p $(BUILD)
 	@: > $(BUILD)/ci_times.txt
-	@for target in synth floorplan grid place timing check-floorplan equivalence; do \
+	@for target in synth floorplan grid place timing congestion check-floorplan equivalence; do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory $$target || exit 1; \
 	    echo "$$target $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci_times.txt; \

@@ -7,9 +7,11 @@ set macro_bottom 2.88
 set macro_row_pitch 84.0
 
 # Column plan from west to east: the west band, four macro pairs with a shared channel
-# each, and the east band, which takes what is left of the width.
-set west_band 12.0
-set pair_channels {A 9.72 B 9.72 C 24.0 D 14.04}
+# each, and the east band, which takes what is left of the width (12.68 um). The capture
+# channels A and B hold little logic beside the macro pins, so they give width to the
+# bands, whose port logic filled them to over 90%.
+set west_band 13.2
+set pair_channels {A 7.56 B 7.56 C 24.3 D 14.3}
 
 # keep-outs around every macro, and the tap spacing
 set halo_x 1.0
@@ -30,6 +32,7 @@ set south_band_cells {u_passthrough/stage_2*}
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
 
 # TARGETS
 # The first floorplan keeps its outline until RTL freeze, where it is sized for the target
