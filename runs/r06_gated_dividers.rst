@@ -128,9 +128,9 @@ What failed or went unchecked
 -----------------------------
 
 - Utilization misses its target (61.1% against 52%), as in r02.
-- In shift mode the divider gates are held open by ``scan_mode``. The timer is known to
-  pass no rising edge through a clock gate whose enable is held at 1, so whether the
-  clk_est and clk_ctl registers are timed in shift mode must be confirmed with the tree
-  built and in sign-off.
+- In shift mode the divider gates are held open by ``scan_mode``. OpenSTA is known to pass
+  no rising edge through a clock gate whose enable is held at 1. The router's timer did
+  time the clk_est registers by clk_dsp here (a probe-estimator lane register, +8048 ps),
+  but sign-off's timer must confirm it once the tree is built.
 - The channels stay crowded in the routing estimate, and global routing has not been
   run. Clocks are ideal, chains unstitched, and hold is judged at SS only.

@@ -9,3 +9,5 @@ r05_band_fences,placement,func,42.1,0.0,15.0,0.1006,,,e362f24
 r06_gated_dividers,placement,func,43.1,0.0,15.0,0.091,,16792,e362f24
 r06_gated_dividers,placement,shift,4708.5,0.0,15.0,0.091,,16792,e362f24
 r07_scan_and_own_checks,placement (stitched chains),func,-1849.8,-53973.6,,,,,ec594eb
+r07_channel_widths,global route,func,51.8,0.0,15.1,7069,,16343,bb58ec7
+r07_channel_widths,global route,shift,3036.5,0.0,3.0,7069,,16343,bb58ec7
