@@ -114,8 +114,13 @@ dict for {inst pin} $clock_pin {
             continue
         }
         set net [$input getNet]
-        set foreign [lsearch -all -inline -not -exact [launch_domains $net] $capture_domain]
-        if {![llength [lsearch -all -inline -regexp $foreign {^clk_(dsp|est|ctl)$}]]} {
+        set foreign 0
+        foreach domain [launch_domains $net] {
+            if {$domain ne $capture_domain && $domain in $related} {
+                set foreign 1
+            }
+        }
+        if {!$foreign} {
             continue
         }
         foreach start [launch_registers $net] {
