@@ -187,14 +187,33 @@
     // BACKPRESSURE
     // The peaks case has one channel at CP 96, which at 2.5 clk_dsp cycles a
     // beat gives the engine the load of four channels at the shortest prefix.
+    int           kept_total    = 0;
+    int           dropped_total = 0;
+
+    // Sorts the symbols from number first on into kept and dropped, and lets
+    // the dropped ones go missing.
+    function automatic void settle_drops(int first);
+        for (int s = first; s < marks_sent[0]; s++)
+            if (play_state[0][s] == PLAY_EXPECTED) begin
+                if (rx_state[0][s] == RX_DONE) begin
+                    kept_total++;
+                end else if (rx_state[0][s] == RX_NONE) begin
+                    dropped_total++;
+                    play_optional[0][s] = 1'b1;
+                    expected_symbols--;
+                    $display("backpressure: symbol %0d dropped", s);
+                end else begin
+                    fail($sformatf("symbol %0d arrived only in part", s));
+                end
+            end
+    endfunction
+
     task automatic run_backpressure();
-        int dropped;
-        int kept;
         int averaged;
         int exponent;
         int first;
         real share;
-        watchdog_limit = 400000;
+        watchdog_limit = 500000;
         stream_lenient = 1'b1;
         start_run("peaks", 0, 1);
         arm_probe(0, arm_word(1, 4, 16'h1234, 1), OK);
@@ -210,28 +229,16 @@
         wait_quiet(16000, lines_cycles(fe_lines_queued - fe_lines_taken) + 40000);
 
         // dropped symbols never appear, their numbers are skipped
-        dropped = 0;
-        kept = 0;
-        for (int s = 0; s < marks_sent[0]; s++)
-            if (play_state[0][s] == PLAY_EXPECTED) begin
-                if (rx_state[0][s] == RX_DONE) begin
-                    kept++;
-                end else if (rx_state[0][s] == RX_NONE) begin
-                    dropped++;
-                    play_optional[0][s] = 1'b1;
-                    expected_symbols--;
-                end else begin
-                    fail($sformatf("symbol %0d arrived only in part", s));
-                end
-            end
-        $display("backpressure: %0d symbols kept, %0d dropped", kept, dropped);
-        if (dropped == 0)
+        settle_drops(0);
+        $display("backpressure: %0d symbols kept, %0d dropped", kept_total, dropped_total);
+        if (dropped_total == 0)
             fail("bur_ready held low for three symbols, yet no symbol was dropped");
         if (rx_state[0][marks_sent[0] - 1] != RX_DONE)
             fail("the last symbol after the drops did not arrive");
-        check_counts(0, kept, dropped);
+        check_counts(0, kept_total, dropped_total);
 
-        // the probe window 1 to 4 counts only the symbols that arrived
+        // the probe window 1 to 4 counts only the symbols that arrived, and
+        // with its last symbol dropped it ends at the next one
         averaged = 0;
         exponent = 0;
         for (int s = 1; s <= 4; s++)
@@ -240,11 +247,36 @@
                 if (rx_exponent[0][s] > exponent)
                     exponent = rx_exponent[0][s];
             end
-        if (averaged == 0)
-            fail("bench: every symbol of the probe window was dropped");
+        if (averaged == 0 || averaged == 4)
+            fail($sformatf("bench: %0d of the 4 symbols of the probe window arrived", averaged));
         read_status(0);
         check_word("status word 1 after a probe with drops", status_word[1],
                    64'(averaged) << 3 | 64'(1) << 11 | 64'(exponent) << 14, 64'hFFFF_FFFF_FFFF_FFFF);
+
+        // a window whose symbols are all dropped ends at the next symbol that
+        // arrives, with nothing averaged and nothing to update
+        first = marks_sent[0];
+        arm_probe(0, arm_word(first + 4, 2, 16'h4321, 1), OK);
+        fe_play(0, fe_lines, 4'h1);
+        wait_pairs(0, first, 1, lines_cycles(symbol_lines(0, 0)));
+        ready_mode = READY_LOW;
+        dsp_cycles(42000);
+        ready_mode = READY_HIGH;
+        wait_quiet(16000, lines_cycles(fe_lines_queued - fe_lines_taken) + 40000);
+        settle_drops(first);
+        for (int s = first + 4; s < first + 6; s++)
+            if (rx_state[0][s] != RX_NONE)
+                fail($sformatf("bench: symbol %0d of a window meant to be dropped arrived", s));
+        read_status(0);
+        check_word("status word 1 with the whole window dropped", status_word[1], 64'd1, 64'h8_3FFF);
+        fe_play_symbol(0, 0);
+        wait_symbol(0, first + 6, lines_cycles(symbol_lines(0, 0)));
+        dsp_cycles(1000);
+        read_status(0);
+        check_word("status word 1 after a window with nothing averaged", status_word[1], 64'd0, 64'h8_3FFF);
+        start_update(NO_DATA);
+        settle_drops(first + 6);
+        check_counts(0, kept_total, dropped_total);
 
         // bur_ready high in 77% of readout cycles: nothing dropped
         ready_mode = READY_SHARE;
@@ -262,7 +294,7 @@
         for (int s = first; s < marks_sent[0]; s++)
             if (rx_state[0][s] != RX_DONE)
                 fail($sformatf("symbol %0d dropped with bur_ready high in 77%% of readout cycles", s));
-        check_counts(0, kept + marks_sent[0] - first, dropped);
+        check_counts(0, kept_total + marks_sent[0] - first, dropped_total);
         stream_missing(0, 1);
     endtask
 
@@ -798,9 +830,15 @@
             check_word("status word 1 after a full reset", status_word[1], 64'd0, 64'hFFFF_FFFF_FFFF_FFFF);
             check_word("status word 2 after a full reset", status_word[2], 64'd0, 64'hFFFF_FFFF_FFFF_FFFF);
         end
+
+        // marks on the disabled channel use up numbers 0 to 99, so the next
+        // symbol sets the upper bits of the tag's number
+        for (int i = 0; i < 100; i++)
+            fe_play(case_mark_line[0][2], 1, 4'h1);
+        fe_wait();
         configure(0, config_mem[0]);
         fe_play_symbol(0, 2);
-        wait_symbol(0, 0, 40000);
+        wait_symbol(0, 100, 40000);
         dsp_cycles(1000);
         stream_missing(0, 1);
         check_counts(0, 1, 0);
