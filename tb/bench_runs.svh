@@ -125,7 +125,7 @@
         check_case_counts();
     endtask
 
-    // PROBE, TWICE IN A ROW
+    // PROBES IN A ROW
     task automatic run_probe();
         int channel;
         logic [63:0] again;
@@ -143,6 +143,16 @@
         dsp_cycles(1000);
         check_case_counts();
         check_probe_status(channel, status_mem[0]);
+
+        // the same symbols again with no update between: the first one
+        // loads the average afresh
+        again = arm_mem[1];
+        again[6:0] = 7'(arm_mem[1][6:0] + marks_sent[channel]);
+        arm_probe(channel, again, OK);
+        fe_play(0, fe_lines, 4'hF);
+        wait_stream(lines_cycles(fe_lines));
+        dsp_cycles(1000);
+        check_probe_status(channel, status_mem[0]);
         start_update(OK);
         check_probe_status(channel, coef_status_mem[0]);
         check_coefficients(0, PAIRS);
@@ -150,7 +160,7 @@
         check_offset(offset_mem[0]);
         start_update(NO_DATA);
 
-        // second probe over the same symbols, renumbered
+        // a probe over the same symbols after the update
         again = arm_mem[1];
         again[6:0] = 7'(arm_mem[1][6:0] + marks_sent[channel]);
         arm_probe(channel, again, OK);
@@ -172,7 +182,7 @@
         collect();
         for (int j = 0; j < reply.size(); j++)
             if (reply[j] !== coef_mem[j]) begin
-                fail($sformatf("second probe: coefficient pair %0d is %h, expected %h", j, reply[j], coef_mem[j]));
+                fail($sformatf("probe after an update: coefficient pair %0d is %h, expected %h", j, reply[j], coef_mem[j]));
                 break;
             end
         check_offset(offset_mem[0]);
