@@ -3,7 +3,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 TOP := channelbill
-PREEQ_LANES ?= 2
+PREEQ_LANES ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 BUILD := build/flow
@@ -41,7 +41,7 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
-.PHONY: all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
+.PHONY: function model-check all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
     picture clean FORCE
 
 all: timing congestion check-floorplan equivalence picture
@@ -170,7 +170,14 @@ ci-flow:
 	done
 	@cat $(BUILD)/ci_times.txt
 
-ci: ci-flow
+# FUNCTION CHECKS OF THE SIGN-OFF COMMAND AND THE MODEL'S SELF-CHECKS
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out build/function
+
+model-check:
+	python3 model/test_model.py
+
+ci: function model-check ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)
