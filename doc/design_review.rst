@@ -159,7 +159,8 @@ Second review
      - medium
      - The window is the symbol numbers n to n+c-1 modulo 128, skipped numbers
        use up the count, and the number averaged is reported.
-     - ``backpressure`` and ``probe``
+     - ``backpressure`` (a window partly dropped, and one dropped whole, which
+       ends with none averaged and an update refused with ``NO_DATA``)
    * - 6
      - Scan capture clocks all three domains from clk_dsp with the dividers
        bypassed, which neither mode times.

@@ -560,3 +560,11 @@ Further rules
   asserts gets no response.
 - If ``rst_est_n`` cuts a coefficient read after its header has left, the
   response is closed by the abort word.
+- ``rst_ctl_n`` or ``rst_est_n`` alone ends an armed probe as aborted (status
+  word 1 bit 19). The probe's channel, symbols averaged and exponent stay
+  readable until the next arm or a full reset.
+- Coefficients stay valid across an arm until the first window symbol starts
+  to overwrite them.
+- A window symbol whose number lies below one already used is ignored.
+- Status bits that the tables do not list read 0, and the offset reads 0 while
+  it is not valid.
