@@ -566,5 +566,5 @@ Further rules
 - Coefficients stay valid across an arm until the first window symbol starts
   to overwrite them.
 - A window symbol whose number lies below one already used is ignored.
-- Status bits that the tables do not list read 0, and the offset reads 0 while
-  it is not valid.
+- Status bits that the tables do not list read 0. The offset field has a
+  meaning only while its valid bit is set.
