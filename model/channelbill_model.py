@@ -16,7 +16,7 @@ Probe = namedtuple(
 RESET_CONFIG = ChannelConfig(0, 96, 0)
 
 
-# INTEGER HELPERS
+# INTEGER FUNCTIONS
 
 def sat16(value):
     return max(-32768, min(32767, value))
