@@ -38,11 +38,24 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 GRID_DB := $(BUILD)/grid/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+GROUTE_DB := $(BUILD)/groute/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+
+# From the clock tree on, the fast corner is timed beside the slow one. The SRAMs have a
+# typical view only, which serves both corners.
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
 .PHONY: function model-check all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
-    picture clean FORCE
+    picture picture-final clean cts groute route eco final gds signoff FORCE
 
 all: timing congestion check-floorplan equivalence picture
 
@@ -95,7 +108,8 @@ $(GRID_DB): $(STAMPS)/grid
 # PLACEMENT
 place: $(PLACE_DB)
 
-$(STAMPS)/place: $(GRID_DB) flow/settings.tcl flow/setup.tcl flow/place.tcl constraints/func.sdc FORCE
+$(STAMPS)/place: $(GRID_DB) flow/settings.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+    scripts/clock_domains.tcl constraints/func.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(PLACE_DB): $(STAMPS)/place
@@ -103,6 +117,61 @@ $(PLACE_DB): $(STAMPS)/place
 	INPUT_DB=$(GRID_DB) SDC_FILE=constraints/func.sdc OUTPUT=$(basename $@) \
 	    $(call ROUTE,flow/place.tcl,$(BUILD)/place/place.log) > /dev/null \
 	    || { tail -5 $(BUILD)/place/place.log; exit 1; }
+
+# CLOCK TREES, GLOBAL ROUTE, DETAILED ROUTE, ECO AND FINAL VIEWS
+# Each stage reads the database of the one before and writes its own database and DEF.
+define layout_stage
+$(STAMPS)/$(1): $(2) flow/settings.tcl flow/setup.tcl flow/$(3).tcl $(4) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS))
+
+$(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
+	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
+	@start=$$$$(date +%s); \
+	INPUT_DB=$(2) SDC_FILE=constraints/func.sdc FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	    RCX_RULES=$(RCX_RULES) OUTPUT=$(BUILD)/$(1)/$(TOP) \
+	    $$(call ROUTE,flow/$(3).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/time.txt
+	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/$(1)/$(1).log | tail -6
+endef
+
+$(eval $(call layout_stage,cts,$(PLACE_DB),clock,constraints/func.sdc))
+$(eval $(call layout_stage,groute,$(CTS_DB),global_route,constraints/func.sdc))
+$(eval $(call layout_stage,route,$(GROUTE_DB),detail_route,constraints/func.sdc))
+$(eval $(call layout_stage,eco,$(ROUTE_DB),eco,constraints/func.sdc))
+$(eval $(call layout_stage,final,$(ECO_DB),final,constraints/func.sdc))
+
+cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	    klayout -zz -rd def_file=$(BUILD)/final/$(TOP).def -rd gds_file=$@ -rd top_name=$(TOP) \
+	    -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+# OWN CHECKS
+# The measurements read the final database with its extracted parasitics.
+CHECK_DB := $(FINAL_DB)
+SPEF_FILE := $(BUILD)/final/$(TOP).spef
+include scripts/checks.mk
+
+# FULL SIGN-OFF
+# Every stage from synthesis to the GDS, then the sign-off command and the own checks. Both
+# run to the end, so that a miss in one does not hide the other. Four jobs keep the run
+# within the memory of the machine.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # TIMING IN BOTH MODES
 timing: $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
@@ -143,6 +212,9 @@ $(BUILD)/place/check_floorplan.rpt: $(STAMPS)/check_floorplan
 	@mv $@.new $@ && tail -3 $@
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL
+# The stitched chains drive scan_out, which the RTL ties low, so both sides are compared
+# without the scan outputs, and with scan_en at 0.
+SCAN_OUTPUTS := scan_out
 equivalence: $(BUILD)/equivalence/passed
 
 $(STAMPS)/equivalence: $(PLACE_DB) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_TEMPLATE) FORCE
@@ -150,7 +222,9 @@ $(STAMPS)/equivalence: $(PLACE_DB) $(RTL_FILES) tools/tools.mk $(EQUIVALENCE_TEM
 
 $(BUILD)/equivalence/passed: $(STAMPS)/equivalence
 	@rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/inputs
-	cp $(BUILD)/place/$(TOP).v $(BUILD)/equivalence/inputs/netlist.v
+	sed -e 's/^    scan_in,$$/    scan_in);/' -e '/^    scan_out);$$/d' \
+	    -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+	    $(BUILD)/place/$(TOP).v > $(BUILD)/equivalence/inputs/netlist.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/inputs/stages
 	$(call REFERENCE,$(BUILD)/equivalence/inputs/reference.v) > $(BUILD)/equivalence/reference.log 2>&1
 	$(call EQUIVALENCE_JOB,$(BUILD)/equivalence)
@@ -194,6 +268,15 @@ $(BUILD)/place/$(TOP).png: $(STAMPS)/picture
 	    $(call DRAW,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
 	$(call SHRINK,$(BUILD)/place/full.png,$@,742) >> $(BUILD)/place/picture.log 2>&1
 
+# The routed layout, drawn the same way from the final DEF.
+picture-final: $(BUILD)/final/$(TOP).png
+
+$(BUILD)/final/$(TOP).png: $(FINAL_DB) flow/picture.tcl flow/shrink_picture.py
+	DEF=$(BUILD)/final/$(TOP).def IMAGE=$(abspath $(BUILD)/final/full.png) \
+	    $(call DRAW,flow/picture.tcl) > $(BUILD)/final/picture.log 2>&1
+	$(call SHRINK,$(BUILD)/final/full.png,$@,742) >> $(BUILD)/final/picture.log 2>&1
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equivalence \
-	    $(BUILD)/early $(STAMPS) $(BUILD)/ci_times.txt
+	    $(BUILD)/early $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
+	    $(STAMPS) $(BUILD)/ci_times.txt

@@ -83,9 +83,13 @@ set_output_delay {*}$ctl_outside -max 2100 $pkt_outputs
 set_output_delay {*}$ctl_outside -min 0 $pkt_outputs
 
 # scan chains, unused in this mode
-set_input_delay {*}$dsp_outside -max 2500 [get_ports {scan_in[*]}]
+# With scan_en at 0 no flop takes its SI pin and scan_out is read only while the chains
+# shift, which the shift constraints time. The ports keep a short budget of 200 ps here,
+# so that the chain ends stay near their pins without a tester budget that one clk_dsp
+# period cannot hold.
+set_input_delay {*}$dsp_outside -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$dsp_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$dsp_outside -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp_outside -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
 
 # ASYNCHRONOUS CROSSINGS

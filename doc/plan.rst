@@ -356,10 +356,48 @@ Sizes
 The macro area is 22 x 33.25 x 84 + 2 x 16.72 x 84 = 64,255 um2, about four
 fifths of the core. Starting utilization is the synthesized standard-cell
 area, scan flops in, over the core area less the macros' own area, with halos
-counted as free area. At 345 x 258 um the free area is 89,010 - 64,255 =
-24,755 um2, and 52% of it is 12,873 um2 of cells, about 52,000 cells at the
-kit's average cell size. The outline is fixed at RTL freeze from the first full
-synthesis, with the keep-outs and the expected hold cells in the sizing.
+counted as free area. The target is 52%.
+
+The outline was frozen at RTL freeze from the netlist with one pre-equalizer
+lane: 80,218 cells and 13,835 um2 once the flops are swapped for scan flops.
+52% of the free area then asks for 26,606 um2 of free area, so the core must
+hold 90,861 um2. The height stays at three macro rows of 84 um with the north
+and south bands (258.12 um), and the width grows from 345.6 um to 352.08 um,
+the next multiple of the site width. The added 6.48 um go to the west band
+(+2.16 um, FIFO and front end), to the capture channels A and B (+1.08 um
+each), whose pin edges were the most crowded places in global routing, and to
+the east band (+2.16 um, estimator control, packet port and port registers).
+
+Not all of the free area takes cells. The macro halos and the row ends beside
+them take 3,141 um2 and the taps 370 um2, so the rows offer 23,113 um2, and
+the starting cells fill 60% of them. Placement repair has added about 10% to
+the cell area in every run so far, and the clock trees and the hold cells come
+on top. The hold cells are kept few by clocking each SRAM 30 to 40 ps ahead of
+its driving registers, which covers most of the macros' 50 ps of hold, so we
+allow about 1,000 um2 for the trees and hold cells together. The rows are then
+about 70% full after repair, which leaves the router room in the channels.
+
+.. list-table:: RTL freeze outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die and core
+     - 352.08 x 258.12 um (1.36:1), 90,879 um2
+   * - macros (22 x 256x256, 2 x 256x128)
+     - 64,255 um2
+   * - free area, halos counted as free
+     - 26,624 um2
+   * - synthesized cells with scan flops
+     - 80,218 cells, 13,835 um2
+   * - starting utilization
+     - 52.0%
+   * - row area less taps
+     - 23,113 um2
+   * - expected cells after repair, trees and hold cells
+     - about 16,200 um2 (70% of the rows)
+   * - column plan, west to east
+     - west band 15.36 um, channels 8.64, 8.64, 24.3 and 14.3 um, east band 14.84 um
 
 The first full synthesis (run r02, slow corner, mission clock, every register
 kept under its name) gave these counts for each pre-equalizer lane count:

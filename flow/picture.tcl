@@ -1,4 +1,4 @@
-# PICTURE OF THE PLACED LAYOUT
+# PICTURE OF THE LAYOUT
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef

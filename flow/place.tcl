@@ -31,6 +31,9 @@ foreach {band y0 y1 patterns} [list \
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $place_density
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,17 +1,18 @@
 # FLOORPLAN
 # The die holds three rows of 84 um macros between thin north and south bands. The macro
 # stack starts on a multiple of the M4 pitch (0.048 um), so every macro pin sits on a track.
-set die_width 345.6
+# The width is frozen at RTL freeze for 52% starting utilization.
+set die_width 352.08
 set die_height 258.12
 set macro_bottom 2.88
 set macro_row_pitch 84.0
 
 # Column plan from west to east: the west band, four macro pairs with a shared channel
-# each, and the east band, which takes what is left of the width (12.68 um). The capture
+# each, and the east band, which takes what is left of the width (14.84 um). The capture
 # channels A and B hold little logic beside the macro pins, so they give width to the
 # bands, whose port logic filled them to over 90%.
-set west_band 13.2
-set pair_channels {A 7.56 B 7.56 C 24.3 D 14.3}
+set west_band 15.36
+set pair_channels {A 8.64 B 8.64 C 24.3 D 14.3}
 
 # keep-outs around every macro, and the tap spacing
 set halo_x 1.0
@@ -29,17 +30,41 @@ set place_density 0.65
 set north_band_cells {u_passthrough/stage_1*}
 set south_band_cells {u_passthrough/stage_2*}
 
+# CLOCK TREE
+# Strong SLVT buffers, clusters of 32 registers and a slew aim of 75 ps at the slow corner
+# keep the tree to eight levels and the insertion delay under its limit. The skew bound
+# includes the builder's reserve for routing.
+set clock_estimate_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_max_slew 75
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+
+# REPAIR AFTER THE TREE
+set setup_margin 10
+set hold_margin 15
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set routing_adjustment 0.25
+# Only M6 carries horizontal wires over the macros, so it and M7 keep more of their
+# tracks for global routing than the lower layers.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
+set route_bottom_layer M2
+set route_top_layer M7
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ECO
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # TARGETS
-# The first floorplan keeps its outline until RTL freeze, where it is sized for the target
-# from the frozen netlist. Until then a miss of the utilization is reported as open.
 set utilization_target 52.0
 set utilization_tolerance 5.0
-set utilization_open "outline sized at RTL freeze"
+set utilization_open ""
 set slvt_share_limit 32.0
 
 # SCAN

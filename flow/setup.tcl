@@ -1,8 +1,21 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # LIBRARIES AND DESIGN
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# From the clock tree on, the slow and fast corners are timed and repaired together.
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+    set corner_names {slow fast}
+    define_corners {*}$corner_names
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    set corner_names {}
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 if {[info exists ::env(INPUT_DB)]} {
@@ -26,3 +39,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # CELLS
 set_dont_use $::env(DONT_USE_CELLS)
+
+# CORNER REPORT
+# Worst setup and hold slack of each path group at each corner.
+proc report_corners {} {
+    foreach delay {max min} {
+        if {![llength $::corner_names]} {
+            puts "corner single $delay"
+            report_checks -path_delay $delay -format slack_only
+        }
+        foreach corner $::corner_names {
+            puts "corner $corner $delay"
+            report_checks -path_delay $delay -corner $corner -format slack_only
+        }
+    }
+}

@@ -14,6 +14,30 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeram_256x128"
 
+# POWER
+# The chip feeds each rail from bumps on a 50 um pitch over the block. Each bump lands on
+# one of the rail's M9 straps, which run north to south 50 um apart.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 37.0, 25.0], ["M9", 37.0, 75.0], ["M9", 37.0, 125.0], ["M9", 37.0, 175.0], ["M9", 37.0, 225.0],
+    ["M9", 87.0, 25.0], ["M9", 87.0, 75.0], ["M9", 87.0, 125.0], ["M9", 87.0, 175.0], ["M9", 87.0, 225.0],
+    ["M9", 137.0, 25.0], ["M9", 137.0, 75.0], ["M9", 137.0, 125.0], ["M9", 137.0, 175.0], ["M9", 137.0, 225.0],
+    ["M9", 187.0, 25.0], ["M9", 187.0, 75.0], ["M9", 187.0, 125.0], ["M9", 187.0, 175.0], ["M9", 187.0, 225.0],
+    ["M9", 237.0, 25.0], ["M9", 237.0, 75.0], ["M9", 237.0, 125.0], ["M9", 237.0, 175.0], ["M9", 237.0, 225.0],
+    ["M9", 287.0, 25.0], ["M9", 287.0, 75.0], ["M9", 287.0, 125.0], ["M9", 287.0, 175.0], ["M9", 287.0, 225.0],
+    ["M9", 337.0, 25.0], ["M9", 337.0, 75.0], ["M9", 337.0, 125.0], ["M9", 337.0, 175.0], ["M9", 337.0, 225.0],
+]
+sources.VSS = [
+    ["M9", 12.0, 25.0], ["M9", 12.0, 75.0], ["M9", 12.0, 125.0], ["M9", 12.0, 175.0], ["M9", 12.0, 225.0],
+    ["M9", 62.0, 25.0], ["M9", 62.0, 75.0], ["M9", 62.0, 125.0], ["M9", 62.0, 175.0], ["M9", 62.0, 225.0],
+    ["M9", 112.0, 25.0], ["M9", 112.0, 75.0], ["M9", 112.0, 125.0], ["M9", 112.0, 175.0], ["M9", 112.0, 225.0],
+    ["M9", 162.0, 25.0], ["M9", 162.0, 75.0], ["M9", 162.0, 125.0], ["M9", 162.0, 175.0], ["M9", 162.0, 225.0],
+    ["M9", 212.0, 25.0], ["M9", 212.0, 75.0], ["M9", 212.0, 125.0], ["M9", 212.0, 175.0], ["M9", 212.0, 225.0],
+    ["M9", 262.0, 25.0], ["M9", 262.0, 75.0], ["M9", 262.0, 125.0], ["M9", 262.0, 175.0], ["M9", 262.0, 225.0],
+    ["M9", 312.0, 25.0], ["M9", 312.0, 75.0], ["M9", 312.0, 125.0], ["M9", 312.0, 175.0], ["M9", 312.0, 225.0],
+]
+
 # MODES
 [[mode]]
 name = "func"

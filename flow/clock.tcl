@@ -1,0 +1,306 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK WIRES
+# The trees run on M4 to M7, so their wires are estimated as M5 (19 ohm/um) rather than
+# the platform's clock value of 51 ohm/um.
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "no clock arrival at $pin"
+    }
+    return $arrival
+}
+
+proc plain_name {name} {
+    string map {\\/ /} $name
+}
+
+# The database's instance behind what insert_buffer returns.
+proc odb_inst {inst} {
+    if {[string match *dbInst* $inst]} {
+        return $inst
+    }
+    if {[catch {get_full_name $inst} name]} {
+        set name $inst
+    }
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {/ \\/} $name]] {
+        set found [$block findInst $candidate]
+        if {$found ne "NULL"} {
+            return $found
+        }
+    }
+    error "no instance $name"
+}
+
+proc is_register {master} {
+    expr {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL"
+          && [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]}
+}
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from
+# the registers that drive them. Their clock pins leave the tree here and are hung on the
+# register tree once it stands.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm clk]
+    dict set macro_clocks $inst [$clock_pin getNet]
+    $clock_pin disconnect
+}
+puts "clock tree: [dict size $macro_clocks] macro clock pins set aside"
+
+# CLOCK TREES
+# One build from the clk_dsp port. The divided clocks leave their clock gates on the
+# clk_dsp tree, and the builder balances the gated branches against the root's own, so all
+# three trees end at one insertion delay.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# Each SRAM is clocked 30 to 40 ps ahead of the earliest register that drives its inputs,
+# since the macros need 50 ps of hold, and the lead gives it without hold buffers on every
+# input. The clock is taken from the tree above that register, at the first buffer input
+# early enough, through a buffer placed by the tap so that the tree's own loads keep their
+# timing. Delay buffers by the macro close the rest of the gap.
+proc driving_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            set master [$driver_inst getMaster]
+            if {[is_register $master]} {
+                dict set registers $driver_inst 1
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+                break
+            }
+            set net [[$driver_inst findITerm A] getNet]
+        }
+    }
+    dict keys $registers
+}
+
+# Buffer inputs above a register up to the first cell that is no buffer, latest first,
+# each as {net arrival x y}. The list is empty where that cell does not drive root_net's
+# tree, such as the clock gate of a register bank.
+proc tree_taps {register root_net} {
+    set taps {}
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        if {$net eq $root_net} {
+            return $taps
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            return {}
+        }
+        set input [$buffer findITerm A]
+        lassign [$buffer getLocation] x y
+        set net [$input getNet]
+        lappend taps [list $net [pin_arrival "[plain_name [$buffer getName]]/A"] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+
+set macro_lead_low 30.0
+set macro_lead_high 40.0
+set tap_delay 15.0
+set wire_delay 0.3
+set tap_tries 8
+set tap_buffer BUFx4_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+set macro_leads {}
+dict for {inst root_net} $macro_clocks {
+    set name [plain_name [$inst getName]]
+    set suffix [string map {/ _} $name]
+    set pin "$name/clk"
+    set registers [driving_registers $inst]
+    if {![llength $registers]} {
+        error "no register drives macro $name"
+    }
+
+    # earliest driving register, and the latest tap early enough on a register of the
+    # macro's own tree
+    set earliest 1e9
+    set arrivals {}
+    foreach register $registers {
+        set arrival [pin_arrival "[plain_name [$register getName]]/CLK"]
+        set earliest [expr {min($earliest, $arrival)}]
+        lappend arrivals [list $register $arrival]
+    }
+
+    # Taps are tried in the order of the lead that they promise, the smallest lead of at
+    # least 30 ps first, counting the tap buffer and the wire to the macro's pin.
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set candidates {}
+    foreach entry $arrivals {
+        foreach tap [tree_taps [lindex $entry 0] $root_net] {
+            lassign $tap net tap_arrival x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
+            if {$promised >= $macro_lead_low} {
+                dict set candidates $net [list {*}$tap $promised]
+            }
+        }
+    }
+    if {![dict size $candidates]} {
+        error "no tap early enough for macro $name"
+    }
+
+    set tap_buffer_inst ""
+    set best {}
+    set tries 0
+    foreach tap [lsort -real -increasing -index 4 [dict values $candidates]] {
+        lassign $tap net tap_arrival x y
+        if {$tap_buffer_inst eq ""} {
+            [$inst findITerm clk] connect $net
+            set tap_buffer_inst [odb_inst [insert_buffer -buffer_cell $tap_buffer \
+                -load_pins [list [get_pins $pin]] -location [list $x $y] \
+                -buffer_name clock_tap_$suffix -net_name clock_tap_$suffix]]
+        } else {
+            set tap_input [$tap_buffer_inst findITerm A]
+            $tap_input disconnect
+            $tap_input connect $net
+            $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        }
+        estimate_parasitics -placement
+        set lead [expr {$earliest - [pin_arrival $pin]}]
+        if {$best eq "" || $lead > [lindex $best 0]} {
+            set best [list $lead $tap]
+        }
+        if {$lead >= $macro_lead_low || [incr tries] >= $tap_tries} {
+            break
+        }
+    }
+
+    # Where no tap gave the lead, the one that came nearest stays.
+    if {[lindex $best 0] < $macro_lead_low} {
+        lassign [lindex $best 1] net tap_arrival x y
+        set tap_input [$tap_buffer_inst findITerm A]
+        $tap_input disconnect
+        $tap_input connect $net
+        $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        estimate_parasitics -placement
+    }
+
+    dict set macro_leads $name [list $earliest $tap_arrival [$net getName] [llength $registers]]
+}
+
+# Later taps on a shared net move the earlier macros' clocks, so every lead is read again
+# and padded once all macros hang on the tree.
+dict for {name entry} $macro_leads {
+    lassign $entry earliest tap_arrival net_name register_count
+    set pin "$name/clk"
+    set suffix [string map {/ _} $name]
+    for {set count 0} {$count < 8} {incr count} {
+        if {$earliest - [pin_arrival $pin] <= $macro_lead_high} {
+            break
+        }
+        insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $pin]] \
+            -buffer_name clock_lead_${suffix}_$count -net_name clock_lead_${suffix}_$count
+        estimate_parasitics -placement
+    }
+    puts [format "macro clock: %-45s lead %6.1f ps, tap %6.1f ps on %s, %d registers" $name \
+        [expr {$earliest - [pin_arrival $pin]}] $tap_arrival $net_name $register_count]
+}
+
+# READOUT HANDOFF
+# The clk_est capture registers of the readout take the clk_dsp read register with no
+# logic between. They must be clocked at the read register or up to 40 ps ahead of it,
+# so the read register's clock is delayed where the capture register comes later.
+proc register_arrivals {pattern} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical $pattern] {
+        lappend arrivals [pin_arrival [get_full_name $pin]]
+    }
+    if {![llength $arrivals]} {
+        error "no register clock pins match $pattern"
+    }
+    return $arrivals
+}
+
+set read_pattern u_fft_engine/u_readout/pair_*/CLK
+set capture_pattern u_fft_engine/u_readout/capture_*/CLK
+set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
+
+# The read register's data and tag bits take their clock from a clock gate, its valid bit
+# straight from clk_dsp. Each part is delayed on its own clock pin.
+foreach {clock_pin registers} {
+    u_fft_engine/u_readout/u_pair_gate/u_icg/CLK {u_fft_engine/u_readout/pair_data*/CLK u_fft_engine/u_readout/pair_tag*/CLK}
+    u_fft_engine/u_readout/pair_valid*/CLK {u_fft_engine/u_readout/pair_valid*/CLK}
+} {
+    for {set count 0} {$count < 6} {incr count} {
+        set early 1e9
+        foreach pattern $registers {
+            set early [expr {min($early, [tcl::mathfunc::min {*}[register_arrivals $pattern]])}]
+        }
+        if {$early >= $capture_late} {
+            break
+        }
+        set suffix [string map {/ _ * {}} [file dirname $clock_pin]]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $clock_pin] \
+            -buffer_name readout_delay_${suffix}_$count -net_name readout_delay_${suffix}_$count
+        estimate_parasitics -placement
+    }
+}
+set read_early [tcl::mathfunc::min {*}[register_arrivals $read_pattern]]
+set read_late [tcl::mathfunc::max {*}[register_arrivals $read_pattern]]
+set capture_early [tcl::mathfunc::min {*}[register_arrivals $capture_pattern]]
+set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
+puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps" \
+    $read_early $read_late $capture_early $capture_late]
+
+# TIMING WITH THE TREES
+# The port budgets count from the mean clock arrival, which the constraints take from the
+# built trees once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORT AND SAVE
+report_clock_skew
+report_corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,74 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TIMING OF THE ROUTED DESIGN
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corners
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Only the cells that repair adds or resizes move. The rest are locked while the new
+# cells are legalized, and their wires stay.
+remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
+        && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ROUTES OF THE CHANGED NETS
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net 1
+        }
+    }
+}
+global_route -start_incremental
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $::env(OUTPUT)_drc.rpt -droute_end_iter $route_iterations
+puts "eco: [dict size $touched] nets routed again"
+
+# FILL AND SAVE
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

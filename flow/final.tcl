@@ -1,0 +1,17 @@
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# VIEWS OF THE FINAL DATABASE
+# The netlist, parasitics and DEF all come from this one database.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUTPUT).spef
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
+write_def $::env(OUTPUT).def
+write_db $::env(OUTPUT).odb
+
+# REPORT
+report_corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
