@@ -23,10 +23,12 @@ ROUTE = $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 UNMATCHED_CONSTRAINT = grep -E 'STA-(0349|035[0-9]|036[0-9]|047[0-9])' $(1)
 
 # EQUIVALENCE
-# The reference is the RTL written as word-level cells, with the SRAMs as boxes. The job
+# The reference is the RTL written as word-level cells, with the SRAMs as boxes, and
+# without the scan outputs, which the stitched chains drive. The job
 # lists every input clock, holds the scan muxes in functional mode by scan_en, and turns
 # the rule against new clock pulses off, since the block has several related clocks.
 REFERENCE = $(SYNTHESIS) ref --threads $(THREADS) --top $(TOP) -G PREEQ_LANES=$(PREEQ_LANES) \
+    $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
     $(addprefix --lib ,$(LIB_FILES)) -o $(1) $(RTL_FILES)
 
 EQUIVALENCE_TEMPLATE := tools/eqcheck/job.yaml.in
