@@ -10,13 +10,13 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(OUTPUT).spef
 report_corners
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_db $::env(OUTPUT).odb
-write_def $::env(OUTPUT).def

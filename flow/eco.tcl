@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TIMING OF THE ROUTED DESIGN
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_parasitics [file rootname $::env(INPUT_DB)].spef
 report_corners
 report_worst_slack -max
 report_worst_slack -min
@@ -64,11 +64,11 @@ puts "eco: [dict size $touched] nets routed again"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+extract_for_timing $::env(OUTPUT).spef
 report_corners
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-write_db $::env(OUTPUT).odb
-write_def $::env(OUTPUT).def

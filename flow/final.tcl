@@ -3,11 +3,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # VIEWS OF THE FINAL DATABASE
 # The netlist, parasitics and DEF all come from this one database.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OUTPUT).spef
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
-write_def $::env(OUTPUT).def
 write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
+extract_for_timing $::env(OUTPUT).spef
 
 # REPORT
 report_corners

@@ -85,10 +85,12 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo_x -halo_width_y $halo_y
 
 # PINS
-# Pins are spread evenly along their edge in the order given, centred on the edge.
+# Pins are spread evenly along their edge in the order given, centred on the edge. Each
+# pin runs the preferred way of its layer, into the die.
 proc place_edge_pins {edge layer names step {centre {}}} {
     global die_width die_height
     set length [expr {$edge eq "north" || $edge eq "south" ? $die_width : $die_height}]
+    set pin_size [expr {$edge eq "north" || $edge eq "south" ? {0.024 0.384} : {0.384 0.024}}]
     if {$centre eq ""} {
         set centre [expr {$length / 2}]
     }
@@ -102,7 +104,7 @@ proc place_edge_pins {edge layer names step {centre {}}} {
             west { set location [list 0 $along] }
             east { set location [list $die_width $along] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.384} \
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $pin_size \
             -force_to_die_boundary
         incr index
     }

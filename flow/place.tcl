@@ -34,6 +34,86 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN ENABLE TREE
+# Left alone, repair strings the SE pins of every scan flop and clock gate into a chain of
+# buffers across the die. The net gets a tree by location first: a buffer for each small
+# square of pins, and one for each large square of those buffers.
+# The timing-driven placement has already buffered the net with buffers and inverter
+# pairs. Those cells go, and their loads return to the port's net. Every load must sit
+# behind an even count of inverters, since each takes scan_en itself.
+set block [ord::get_db_block]
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set nets [list $scan_enable_net 0]
+set sinks {}
+set old_buffers {}
+while {[llength $nets]} {
+    lassign $nets net inversions
+    set nets [lrange $nets 2 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master -> kind]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm Y] getNet] [expr {$inversions + ($kind eq "INV")}]
+        } elseif {$inversions % 2} {
+            error "scan enable load [$inst getName] sits behind an odd count of inverters"
+        } else {
+            lappend sinks $iterm
+        }
+    }
+}
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $scan_enable_net
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "scan enable tree: [llength $old_buffers] placement buffers removed, [llength $sinks] loads"
+set level 0
+foreach {square cell} $scan_enable_tree {
+    set groups {}
+    foreach iterm [$scan_enable_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set key [expr {int($x / [ord::microns_to_dbu $square])}],[expr {int($y / [ord::microns_to_dbu $square])}]
+        dict lappend groups $key $iterm
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set index 0
+    dict for {key iterms} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name scan_enable_${level}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block $name]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $scan_enable_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    puts "scan enable tree: level $level, $index buffers $cell"
+    incr level
+}
+global_connect
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

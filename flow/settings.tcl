@@ -5,7 +5,9 @@
 set die_width 352.08
 set die_height 258.12
 set macro_bottom 2.88
-set macro_row_pitch 84.0
+# Rows of macros stand 0.144 um apart, so that the router can reach the lowest pin of an
+# upper macro beside the M4 blockage of the macro below it.
+set macro_row_pitch 84.144
 
 # Column plan from west to east: the west band, four macro pairs with a shared channel
 # each, and the east band, which takes what is left of the width (14.84 um). The capture
@@ -55,7 +57,8 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 set route_bottom_layer M2
 set route_top_layer M7
 set route_iterations 64
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
 set eco_setup_margin 0
@@ -73,3 +76,6 @@ set slvt_share_limit 32.0
 set scan_exempt {u_clock_control/phase* u_clock_control/est_div* u_clock_control/ctl_div*
     u_clock_control/u_*_reset_sync/*}
 set scan_enable_port scan_en
+
+# Squares of the scan enable tree in um, leaves first, with the buffer of each level.
+set scan_enable_tree {6 BUFx4_ASAP7_75t_R 30 BUFx8_ASAP7_75t_R 150 BUFx16f_ASAP7_75t_R}

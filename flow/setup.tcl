@@ -54,3 +54,21 @@ proc report_corners {} {
         }
     }
 }
+
+# EXTRACTED PARASITICS
+# The extraction reaches the timer through a SPEF file, read once for each corner. It drops
+# the router's patches from the database, so the database and DEF are written before it.
+proc read_parasitics {spef} {
+    if {![llength $::corner_names]} {
+        read_spef $spef
+    }
+    foreach corner $::corner_names {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef
+}

@@ -38,6 +38,42 @@ sources.VSS = [
     ["M9", 312.0, 25.0], ["M9", 312.0, 75.0], ["M9", 312.0, 125.0], ["M9", 312.0, 175.0], ["M9", 312.0, 225.0],
 ]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frontend.u_fifo.wr_gray", "u_frontend.u_fifo.rd_gray"]
+reason = "Gray pointers of the front-end FIFO, each bit into a two-flop bit_sync of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.u_dsp_reset_sync.stage_2", "u_clock_control.u_fe_reset_sync.stage_2"]
+reason = "reset state of clk_dsp and fe_clk, each into a two-flop bit_sync of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frontend.u_fifo.g_entry[*].word"]
+to = ["u_frontend.u_fifo.data_q"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows written, and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_est_n", "rst_ctl_n", "rst_fe_n"]
+to = ["u_clock_control.u_dsp_reset_sync.stage_1", "u_clock_control.u_est_reset_sync.stage_1", "u_clock_control.u_ctl_reset_sync.stage_1", "u_clock_control.u_fe_reset_sync.stage_1", "u_clock_control.u_dsp_reset_fe_sync.stage_1", "u_clock_control.u_fe_reset_dsp_sync.stage_1"]
+reason = "raw reset ports into the two-flop reset synchronizers; in shift mode the scan bypass passes dsp and fe resets to the other clock's bit_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_fe_n"]
+modes = ["func"]
+reason = "synthesis builds the scan bypass of reset_sync as an OA222 with the consensus term (reset_n | stage_2), which keeps the raw port in the cone of the synchronized reset; with scan_mode at 0 the output equals stage_2"
+
+[[crossing]]
+scheme = "other"
+from = ["u_frontend.u_fifo.g_entry[*].word"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the fe_clk chain drives scan_out, which is read only while the chains shift"
+
 # MODES
 [[mode]]
 name = "func"
