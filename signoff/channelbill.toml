@@ -84,6 +84,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SCAN
+# The specification budgets the scan ports in shift mode only. In functional mode no
+# flop takes its SI pin and scan_out changes only while the chains shift, so the ports
+# keep the short budget that the functional constraints give them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
