@@ -119,7 +119,8 @@ $(PLACE_DB): $(STAMPS)/place
 	    || { tail -5 $(BUILD)/place/place.log; exit 1; }
 
 # CLOCK TREES, GLOBAL ROUTE, DETAILED ROUTE, ECO AND FINAL VIEWS
-# Each stage reads the database of the one before and writes its own database and DEF.
+# Each stage reads the database of the one before, in the mode that $(4) constrains, and
+# writes its own database and DEF. The ECO runs once for each mode, shift first.
 define layout_stage
 $(STAMPS)/$(1): $(2) flow/settings.tcl flow/setup.tcl flow/$(3).tcl $(4) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS))
@@ -127,7 +128,7 @@ $(STAMPS)/$(1): $(2) flow/settings.tcl flow/setup.tcl flow/$(3).tcl $(4) FORCE
 $(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
 	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
 	@start=$$$$(date +%s); \
-	INPUT_DB=$(2) SDC_FILE=constraints/func.sdc FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	INPUT_DB=$(2) SDC_FILE=$(4) FAST_LIB_FILES="$(FAST_LIB_FILES)" \
 	    RCX_RULES=$(RCX_RULES) OUTPUT=$(BUILD)/$(1)/$(TOP) \
 	    $$(call ROUTE,flow/$(3).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \
 	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
@@ -138,7 +139,8 @@ endef
 $(eval $(call layout_stage,cts,$(PLACE_DB),clock,constraints/func.sdc))
 $(eval $(call layout_stage,groute,$(CTS_DB),global_route,constraints/func.sdc))
 $(eval $(call layout_stage,route,$(GROUTE_DB),detail_route,constraints/func.sdc))
-$(eval $(call layout_stage,eco,$(ROUTE_DB),eco,constraints/func.sdc))
+$(eval $(call layout_stage,eco_shift,$(ROUTE_DB),eco,constraints/shift.sdc))
+$(eval $(call layout_stage,eco,$(BUILD)/eco_shift/$(TOP).odb,eco,constraints/func.sdc))
 $(eval $(call layout_stage,final,$(ECO_DB),final,constraints/func.sdc))
 
 cts: $(CTS_DB)
@@ -278,5 +280,6 @@ $(BUILD)/final/$(TOP).png: $(FINAL_DB) flow/picture.tcl flow/shrink_picture.py
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equivalence \
-	    $(BUILD)/early $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco $(BUILD)/final \
+	    $(BUILD)/early $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/eco_shift $(BUILD)/eco \
+	    $(BUILD)/final \
 	    $(STAMPS) $(BUILD)/ci_times.txt

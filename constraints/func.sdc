@@ -83,14 +83,21 @@ set_output_delay {*}$ctl_outside -max 2100 $pkt_outputs
 set_output_delay {*}$ctl_outside -min 0 $pkt_outputs
 
 # scan chains, unused in this mode
-# With scan_en at 0 no flop takes its SI pin and scan_out is read only while the chains
-# shift, which the shift constraints time. The ports keep a short budget of 200 ps here,
-# so that the chain ends stay near their pins without a tester budget that one clk_dsp
-# period cannot hold.
-set_input_delay {*}$dsp_outside -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$dsp_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$dsp_outside -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
+# With scan_en at 0 no flop takes its SI pin, and scan_out is read only while the chains
+# shift, which the shift constraints time. Here the scan ports are treated as asynchronous,
+# with the bound of one clk_dsp period that the reset ports have.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay 0 -clock clk_dsp $scan_inputs
+set_output_delay 0 -clock clk_dsp $scan_outputs
+# A scan input has no setup edge in this mode, so it keeps a bound of one clk_dsp period.
+set_max_delay -ignore_clock_latency $clk_dsp_period -from $scan_inputs
+# Nor has it a hold edge.
+set_false_path -hold -from $scan_inputs
+# The last flop of a chain has the same bound to its scan output.
+set_max_delay -ignore_clock_latency $clk_dsp_period -to $scan_outputs
+# Nor has that path a hold edge.
+set_false_path -hold -to $scan_outputs
 
 # ASYNCHRONOUS CROSSINGS
 # Only the FIFO's Gray pointers and words and the reset-state bits cross between fe_clk

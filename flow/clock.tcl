@@ -8,8 +8,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
+# A name may hold bus brackets, which a pattern takes as a character class, so the name
+# is tried as it is and then with its brackets escaped.
 proc pin_arrival {pin} {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] != 1} {
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {[llength $pins] != 1} {
+        error "no single pin $pin"
+    }
+    set arrival [get_property $pins arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         error "no clock arrival at $pin"
     }
@@ -25,8 +34,9 @@ proc odb_inst {inst} {
     if {[string match *dbInst* $inst]} {
         return $inst
     }
-    if {[catch {get_full_name $inst} name]} {
-        set name $inst
+    set name $inst
+    if {[string match _*_p_* $inst]} {
+        set name [get_full_name $inst]
     }
     set block [ord::get_db_block]
     foreach candidate [list $name [string map {/ \\/} $name]] {
@@ -134,6 +144,7 @@ set wire_delay 0.3
 set tap_tries 8
 set tap_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
+set capture_buffer_cell BUFx8_ASAP7_75t_SL
 set macro_leads {}
 dict for {inst root_net} $macro_clocks {
     set name [plain_name [$inst getName]]
@@ -183,7 +194,7 @@ dict for {inst root_net} $macro_clocks {
             [$inst findITerm clk] connect $net
             set tap_buffer_inst [odb_inst [insert_buffer -buffer_cell $tap_buffer \
                 -load_pins [list [get_pins $pin]] -location [list $x $y] \
-                -buffer_name clock_tap_$suffix -net_name clock_tap_$suffix]]
+                -buffer_name clock_tap_buffer_$suffix -net_name clock_tap_$suffix]]
         } else {
             set tap_input [$tap_buffer_inst findITerm A]
             $tap_input disconnect
@@ -224,7 +235,7 @@ dict for {name entry} $macro_leads {
             break
         }
         insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $pin]] \
-            -buffer_name clock_lead_${suffix}_$count -net_name clock_lead_${suffix}_$count
+            -buffer_name clock_lead_buffer_${suffix}_$count -net_name clock_lead_${suffix}_$count
         estimate_parasitics -placement
     }
     puts [format "macro clock: %-45s lead %6.1f ps, tap %6.1f ps on %s, %d registers" $name \
@@ -233,8 +244,10 @@ dict for {name entry} $macro_leads {
 
 # READOUT HANDOFF
 # The clk_est capture registers of the readout take the clk_dsp read register with no
-# logic between. They must be clocked at the read register or up to 40 ps ahead of it,
-# so the read register's clock is delayed where the capture register comes later.
+# logic between. They must be clocked at the read register or up to 40 ps ahead of it.
+# Their clock comes through buffers of their own from the clk_est tap that brings them
+# about 20 ps ahead of the read register's earliest bit. The read register stays on the
+# tree, and the insertion delay stays as built.
 proc register_arrivals {pattern} {
     set arrivals {}
     foreach pin [get_pins -hierarchical $pattern] {
@@ -248,27 +261,108 @@ proc register_arrivals {pattern} {
 
 set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
-set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
+set handoff_lead 20.0
+set handoff_window 40.0
 
-# The read register's data and tag bits take their clock from a clock gate, its valid bit
-# straight from clk_dsp. Each part is delayed on its own clock pin.
-foreach {clock_pin registers} {
-    u_fft_engine/u_readout/u_pair_gate/u_icg/CLK {u_fft_engine/u_readout/pair_data*/CLK u_fft_engine/u_readout/pair_tag*/CLK}
-    u_fft_engine/u_readout/pair_valid*/CLK {u_fft_engine/u_readout/pair_valid*/CLK}
-} {
-    for {set count 0} {$count < 6} {incr count} {
-        set early 1e9
-        foreach pattern $registers {
-            set early [expr {min($early, [tcl::mathfunc::min {*}[register_arrivals $pattern]])}]
+set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
+set groups {}
+foreach pin [get_pins -hierarchical $capture_pattern] {
+    set register [odb_inst [file dirname [get_full_name $pin]]]
+    set iterm [$register findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+
+# One clock buffer for the capture registers of each leaf net, at their centre. Each
+# capture register is held against its own read register (capture_data[i] against
+# pair_data[i]), and the buffer takes the latest tap at which no register of its group
+# comes after its partner.
+set read_pins {}
+foreach pin [get_pins -hierarchical $read_pattern] {
+    dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
+        [get_full_name $pin]
+}
+
+proc partner_arrival {iterm} {
+    set name [string map {\\ ""} [regsub {\$.*$} [plain_name [[$iterm getInst] getName]] ""]]
+    pin_arrival [dict get $::read_pins [string map {/capture_ /pair_} $name]]
+}
+
+proc group_arrivals {iterms} {
+    set lead 1e9
+    set lag -1e9
+    foreach iterm $iterms {
+        set arrival [pin_arrival "[plain_name [[$iterm getInst] getName]]/CLK"]
+        set partner [partner_arrival $iterm]
+        set lead [expr {min($lead, $partner - $arrival)}]
+        set lag [expr {max($lag, $partner - $arrival)}]
+    }
+    list $lead $lag
+}
+
+set index 0
+foreach {leaf iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    set partner_early 1e9
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        set partner_early [expr {min($partner_early, [partner_arrival $iterm])}]
+    }
+    set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
+    set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
+    set target [expr {$partner_early - $handoff_lead}]
+    set candidates {}
+    foreach iterm $iterms {
+        foreach tap [tree_taps [$iterm getInst] $est_root] {
+            lassign $tap net tap_arrival x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            set promised [expr {$tap_arrival + $tap_delay + $wire_delay * $distance}]
+            if {$promised <= $target} {
+                dict set candidates $net [list {*}$tap $promised]
+            }
         }
-        if {$early >= $capture_late} {
+    }
+    if {![dict size $candidates]} {
+        error "no clk_est tap early enough for the readout capture registers on $leaf"
+    }
+    set name readout_capture_clock_$index
+    set capture_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_buffer_cell] \
+        readout_capture_buffer_$index]
+    set capture_net [odb::dbNet_create $block $name]
+    [$capture_buffer findITerm Y] connect $capture_net
+    $capture_buffer setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+    $capture_buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $capture_net
+    }
+    foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
+        lassign $tap net tap_arrival
+        set input [$capture_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        if {[lindex [group_arrivals $iterms] 0] >= 0} {
             break
         }
-        set suffix [string map {/ _ * {}} [file dirname $clock_pin]]
-        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $clock_pin] \
-            -buffer_name readout_delay_${suffix}_$count -net_name readout_delay_${suffix}_$count
+    }
+
+    # Delay buffers after the capture clock buffer close a lead over the window.
+    for {set count 0} {$count < 6} {incr count} {
+        lassign [group_arrivals $iterms] lead lag
+        if {$lag <= $handoff_window || $lead - 15.0 < 0} {
+            break
+        }
+        insert_buffer -buffer_cell $delay_buffer -net [get_nets $name] \
+            -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
         estimate_parasitics -placement
     }
+    lassign [group_arrivals $iterms] lead lag
+    puts [format "readout handoff: %2d capture registers from %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
+        [llength $iterms] $leaf $tap_arrival [$net getName] $lead $lag]
+    incr index
 }
 set read_early [tcl::mathfunc::min {*}[register_arrivals $read_pattern]]
 set read_late [tcl::mathfunc::max {*}[register_arrivals $read_pattern]]
@@ -285,12 +379,14 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
+# Setup repair leaves the trees as built, so the insertion delay and the macro and readout
+# arrivals stay where they were set.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 detailed_placement
 check_placement -verbose
 global_connect

@@ -17,7 +17,20 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+
+# Case analysis holds scan_mode in both modes, so no repair has looked at the nets behind
+# it. They are freed for one design repair in the shift pass, which mends their slew.
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 1 [get_ports scan_mode]
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
+}
+
+# Hold is repaired in each mode. The shift pass mends the paths that only shift times,
+# such as a reset port into its synchronizer.
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
 
 set changed {}

@@ -96,9 +96,8 @@ foreach {square cell} $scan_enable_tree {
             incr sum_x $x
             incr sum_y $y
         }
-        set name scan_enable_${level}_$index
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+        set net [odb::dbNet_create $block scan_enable_${level}_$index]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $net

@@ -33,14 +33,15 @@ set north_band_cells {u_passthrough/stage_1*}
 set south_band_cells {u_passthrough/stage_2*}
 
 # CLOCK TREE
-# Strong SLVT buffers, clusters of 32 registers and a slew aim of 75 ps at the slow corner
-# keep the tree to eight levels and the insertion delay under its limit. The skew bound
-# includes the builder's reserve for routing.
+# Strong SLVT buffers, clusters of 32 registers and a slew aim of 65 ps at the slow corner
+# keep the tree to few levels. A looser aim (75 ps) gave clock pins of 69 ps at the typical
+# corner after routing, over the limit of 60. The skew bound includes the builder's
+# reserve for routing.
 set clock_estimate_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew 40
-set clock_max_slew 75
+set clock_max_slew 65
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 
