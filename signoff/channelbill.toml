@@ -58,8 +58,15 @@ reason = "FIFO words, read only from entries that the synchronized write pointer
 [[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n", "rst_est_n", "rst_ctl_n", "rst_fe_n"]
-to = ["u_clock_control.u_dsp_reset_sync.stage_1", "u_clock_control.u_est_reset_sync.stage_1", "u_clock_control.u_ctl_reset_sync.stage_1", "u_clock_control.u_fe_reset_sync.stage_1", "u_clock_control.u_dsp_reset_fe_sync.stage_1", "u_clock_control.u_fe_reset_dsp_sync.stage_1"]
-reason = "raw reset ports into the two-flop reset synchronizers; in shift mode the scan bypass passes dsp and fe resets to the other clock's bit_sync"
+to = ["u_clock_control.u_dsp_reset_sync.stage_1", "u_clock_control.u_est_reset_sync.stage_1", "u_clock_control.u_ctl_reset_sync.stage_1", "u_clock_control.u_fe_reset_sync.stage_1"]
+modes = ["func"]
+reason = "raw reset ports into the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_est_n", "rst_ctl_n", "rst_fe_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode passes each reset port straight to its domain, and the tester holds it steady while the chains shift"
 
 [[crossing]]
 scheme = "other"
