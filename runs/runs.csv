@@ -11,3 +11,9 @@ r06_gated_dividers,placement,shift,4708.5,0.0,15.0,0.091,,16792,e362f24
 r07_scan_and_own_checks,placement (stitched chains),func,-1849.8,-53973.6,,,,,ec594eb
 r07_channel_widths,global route,func,51.8,0.0,15.1,7069,,16343,bb58ec7
 r07_channel_widths,global route,shift,3036.5,0.0,3.0,7069,,16343,bb58ec7
+r08_freeze_outline,placement,func,50.6,0.0,-1.3,,,14803,c596eaf
+r08_freeze_outline,global route,func,,,,469,,,c596eaf
+r09_clock_trees,clock tree,func,27.3,0.0,14.9,,,16328,012891c
+r10_first_route,detailed route,func,37.4,0.0,11.1,36,0,16745,012891c
+r11_signoff,sign-off,func,49.9,0.0,9.9,78,0,16805,c3d8ffd
+r11_signoff,sign-off,shift,5298.6,0.0,6.9,78,0,16805,c3d8ffd
