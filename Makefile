@@ -163,14 +163,15 @@ SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
 
 # FULL SIGN-OFF
-# Every stage from synthesis to the GDS, then the sign-off command and the own checks. Both
+# Every stage from synthesis to the GDS, then the sign-off command, which writes its figures
+# to runs/signoff.csv for the record check, and the own checks. Both
 # run to the end, so that a miss in one does not hide the other. Four jobs keep the run
 # within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

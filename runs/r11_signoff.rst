@@ -50,8 +50,14 @@ The sign-off run (four jobs) gave these lines among others::
             fail synth/test=divsync: fails from seed2, seed3: BENCH FAIL watchdog: test=divsync still running (clk_dsp cycle 400001, 390625288)
     PASS  drc          3 of 3 items passed, 3752 s
 
-Lock, placement, size, structure, grid, design, equiv, coverage, bench, macros, corners,
-exceptions and constrained passed too. Crossings failed on the reset ports in shift mode
+Lock, placement, size, structure, grid, design, equiv, coverage, bench, mutants, macros,
+corners, exceptions and constrained passed too. The verdict line was::
+
+    SIGNOFF FAIL channelbill (not signed off): 24 passed; failed: gatesim, crossings, ir, record; open: goals
+
+The record check failed because runs/signoff.csv has no row yet. Sign-off's figures:
+power 149.4 mW, cell area 16,435 um2, utilization 89.2% with macros and taps, wire
+length 1.69 m, clock latency 353 ps and skew 71 ps by its own measure. Crossings failed on the reset ports in shift mode
 (``unlisted/shift: 2818 crossings``), which the entry added after the run mends.
 
 Sign-off timing, extracted, one corner a session:
