@@ -358,6 +358,9 @@ fifths of the core. Starting utilization is the synthesized standard-cell
 area, scan flops in, over the core area less the macros' own area, with halos
 counted as free area. The target is 52%.
 
+The RTL is frozen at commit ec594eb. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
 The outline was frozen at RTL freeze from the netlist with one pre-equalizer
 lane: 80,218 cells and 13,835 um2 once the flops are swapped for scan flops.
 52% of the free area then asks for 26,606 um2 of free area, so the core must
