@@ -168,3 +168,13 @@ Second review
      - The shift-mode constraints leave ``scan_en`` free, so capture paths are
        timed and repaired with the dividers bypassed.
      - shift-mode hold at sign-off
+
+Changes after the review
+------------------------
+
+The divided clocks were first planned as divider register outputs. They are now
+clk_dsp through clock gates opened on every second and fourth edge, because a
+register-output clock makes simulation take the new value of a clk_dsp register
+at a shared edge where silicon takes the old one (the plan, Clocks). The test
+enable of the gates replaces the scan clock muxes. This change has not yet had
+a review of its own.
