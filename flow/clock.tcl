@@ -80,7 +80,7 @@ estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each SRAM is clocked 30 to 40 ps ahead of the earliest register that drives its inputs,
-# since the macros need 50 ps of hold, and the lead gives it without hold buffers on every
+# since the macros need 50 ps of hold, and the early clock gives it without hold buffers on every
 # input. The clock is taken from the tree above that register, at the first buffer input
 # early enough, through a buffer placed by the tap so that the tree's own loads keep their
 # timing. Delay buffers by the macro close the rest of the gap.
@@ -165,7 +165,7 @@ dict for {inst root_net} $macro_clocks {
         lappend arrivals [list $register $arrival]
     }
 
-    # Taps are tried in the order of the lead that they promise, the smallest lead of at
+    # Taps are tried in the order of the clock advance that they promise, the smallest advance of at
     # least 30 ps first, counting the tap buffer and the wire to the macro's pin.
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -211,7 +211,7 @@ dict for {inst root_net} $macro_clocks {
         }
     }
 
-    # Where no tap gave the lead, the one that came nearest stays.
+    # Where no tap gave the advance, the one that came nearest stays.
     if {[lindex $best 0] < $macro_lead_low} {
         lassign [lindex $best 1] net tap_arrival x y
         set tap_input [$tap_buffer_inst findITerm A]

@@ -66,9 +66,9 @@ nets, so the macros and the registers on the same nets came late::
     readout handoff: read 436.5 to 625.6 ps, capture 354.3 to 427.0 ps
 
 The tap now goes through a buffer of its own placed beside the tap, so the tree's loads
-keep their timing. The taps are tried in the order of the lead that they promise, with
+keep their timing. The taps are tried in the order of the clock advance that they promise, with
 the buffer and 0.3 ps/um of wire to the macro counted, and delay buffers by the macro
-take off any lead over 40 ps. The first tap that gives at least 30 ps stays, or the best
+take off any advance over 40 ps. The first tap that gives at least 30 ps stays, or the best
 of eight.
 
 Readout handoff
