@@ -113,4 +113,11 @@ max = 6400                     # 6,144 butterfly cycles and 256 of latency
 
 [[goal]]
 figure = "bench_update_cycles"
-max = 2112                     # 4,096 / 2 lanes and 64 of latency
+max = 4160                     # 4,096 / 1 lane and 64 of latency
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+min = 90870                    # 352.08 x 258.12 um for 52% starting utilization
+max = 90890
