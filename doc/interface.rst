@@ -437,6 +437,28 @@ The block has one lane, so the bound is 4,160 clk_est cycles.
 After a full update the coefficients are valid and the estimates are not, so a
 second update is rejected with ``NO_DATA`` until another probe completes.
 
+Each coefficient entry is 32 bits, two mantissas and an exponent of its own,
+computed as the plan's probe estimator section gives.
+
+.. list-table:: Coefficient entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:18
+     - real mantissa, two's complement
+   * - 17:4
+     - imaginary mantissa, two's complement
+   * - 3:0
+     - exponent x, 0 to 15
+
+The entry stands for (re + j im) times 2^(x-2), which is 2^26 conj(A) / |A|^2
+for the average A. With the exponent E of status word 1, the coefficient for
+the true transform output is the entry's value times 2^-E. For every nonzero
+average, from |A| = 1 to full scale, the value differs from 2^26 / A by at most
+2^-13 of its size plus 1.5 mantissa steps (1.5 times 2^(x-2)), so no probe
+level clips it. An average of exactly zero gives the entry 0.
+
 Status
 ------
 
@@ -546,7 +568,6 @@ Further rules
 - ``fe_start`` is read only on a beat with ``fe_valid`` high. An ``fe_start``
   on or before beat CP + 4095 of an open symbol cuts that symbol short. An
   ``fe_start`` on a disabled channel still uses up a symbol number.
-- A coefficient entry has its real part in the upper half, as a stream sample.
 - The address field is ignored by opcodes 3 to 7, and the channel field by
   opcodes 2 and 4 to 6. A response echoes the fields as they were received.
 - An unknown opcode with a word count that matches its ``length`` gets

@@ -82,7 +82,7 @@ Arithmetic conventions
 
 Samples are complex, with 16-bit two's complement I and Q. ``>>>`` is an
 arithmetic right shift (rounding toward minus infinity). ``sat16(v)`` clips v
-to -32768..32767. ``headroom(v)`` of a 16-bit value is the number of its leading
+to -32768..32767, and ``sat14(v)`` to -8192..8191. ``headroom(v)`` of a 16-bit value is the number of its leading
 bits equal to bit 15, less one (15 for 0 and -1). The headroom of a set of
 samples is the least headroom of all their I and Q values, capped at 3.
 
@@ -160,12 +160,13 @@ window symbol sets A = H and E to its block exponent e. Each later one uses E'
 = max(E, e), Aa = A >>> (E' - E), Ha = H >>> (E' - e), and stores ``A = Aa + ((Ha
 - Aa) >>> m)`` per component. E becomes E' at the end of the symbol.
 
-An update replaces each entry by its coefficient C. With a = A.re and b = A.im:
+An update replaces each entry by its coefficient C, a pair of 14-bit mantissas
+with a 4-bit exponent x of its own. With a = A.re and b = A.im:
 
 ::
 
     P  = a*a + b*b                           unsigned, below 2^32
-    if P == 0: C = (0, 0)
+    if P == 0: C = (0, 0), x = 0
     z  = leading zeros of P in 32 bits
     N  = P << z                              2^31 <= N < 2^32
     i  = (N >> 25) & 63
@@ -173,11 +174,59 @@ An update replaces each entry by its coefficient C. With a = A.re and b = A.im:
     repeat twice:
         T = (N * Y) >> 32
         Y = (Y * (2^17 - T)) >> 16
-    C.re = sat16(( a * Y) >>> (22 - z))      a left shift by z - 22 when z > 22
-    C.im = sat16((-b * Y) >>> (22 - z))
+    r  = 20 - ceil(z / 2)                    4 to 20
+    C.re = sat14(( a * Y) >>> r)
+    C.im = sat14((-b * Y) >>> r)
+    x  = floor(z / 2)                        0 to 15
 
-so that C is close to 2^26 conj(A) / |A|^2. The coefficients keep the exponent
-E: the true coefficient is C times 2^-E.
+so that C times 2^(x-2) is close to 2^26 conj(A) / |A|^2. The coefficients keep
+the exponent E of the average: the true coefficient is C times 2^(x-2-E).
+
+Coefficient range
+~~~~~~~~~~~~~~~~~
+
+The first design wrote C at the fixed scale 2^26 conj(A) / |A|^2 in two 16-bit
+fields. A component of that reaches 32,767 when |A| falls to 2^26 / 32,767 =
+2,048 on an axis, so every estimate below 2,048 gave a clipped coefficient. The
+probe level does not keep |A| above that, for these reasons.
+
+- The specification sets no input level, probe level or tilt. The front end
+  takes any 16-bit sample, so the probe can arrive at any level.
+- A flat probe over all 4,096 subcarriers with a symbol of complex RMS r has
+  bins of |A| = 64 r before scaling. With no shift (E = 0, a symbol peak
+  below about 128) |A| falls with the level and has no lower bound.
+- Above that, the block scaling shifts each pass by 3 minus the headroom, that
+  is for a growth of 8, while a noise-like symbol grows by 2 in RMS a pass.
+  E rises by one for every octave of input, and the bins of a flat probe stay
+  between about 2,035 and 4,070 at every level. The bottom of each octave sits
+  on the clipping edge (table below).
+- A tilt of T dB across the band puts the weakest subcarrier about T/2 dB below
+  the middle one, so 6 dB of tilt alone takes it to about 1,440 in the worst
+  octave. A ripple or notch of the channel takes it lower.
+
+.. list-table:: Flat probe, all 4,096 subcarriers, seed 0x1D2F (model self-check
+   ``test_flat_probe_estimate_range``)
+   :header-rows: 1
+
+   * - Symbol peak
+     - E
+     - Smallest |A|
+   * - 11,136
+     - 6
+     - 4,026
+   * - 11,264
+     - 7
+     - 2,035
+
+The exponent of each coefficient removes the limit. |C| = 2^26 / |A| lies
+between 2^(10+z/2) and 2^(10.5+z/2), so with x = floor(z/2) the larger
+mantissa of every nonzero A lies between 2^11.5 and 2^13. Only the exact powers
+of two (A = (2^j, 0) or (0, -2^j) with a Newton result of exactly 2^17) give
+8,192, which ``sat14`` takes to 8,191, an error of one step. For every
+estimate from |A| = 1 to full scale the coefficient then differs from the exact
+value by at most 2^-13 of its size (seed and Newton steps) plus 1.5 mantissa
+steps (truncation and that one clip). The shift r is 4 to 20 places to the
+right, so the output stage needs a shifter half as long as the fixed scale's.
 
 Timing estimator
 ----------------
