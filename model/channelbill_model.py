@@ -404,19 +404,33 @@ def probe(pairs, arm):
 SEED = [(1 << 48) // ((1 << 31) + i * (1 << 25) + (1 << 24)) for i in range(64)]
 
 
+def sat14(value):
+    return max(-8192, min(8191, value))
+
+
 def coefficient(a, b):
+    """Return (re, im, x): mantissas and exponent of 2^26 conj(A) / |A|^2."""
     power = a * a + b * b
     if power == 0:
-        return (0, 0)
+        return (0, 0, 0)
     zeros = 32 - power.bit_length()
     normal = power << zeros
     y = SEED[(normal >> 25) & 63]
     for _ in range(2):
         t = (normal * y) >> 32
         y = (y * ((1 << 17) - t)) >> 16
-    if zeros <= 22:
-        return (sat16((a * y) >> (22 - zeros)), sat16((-b * y) >> (22 - zeros)))
-    return (sat16((a * y) << (zeros - 22)), sat16((-b * y) << (zeros - 22)))
+    right = 20 - (zeros + 1) // 2
+    return (sat14((a * y) >> right), sat14((-b * y) >> right), zeros >> 1)
+
+
+def coefficient_value(c):
+    re, im, x = c
+    return complex(re, im) * 2.0 ** (x - 2)
+
+
+def coefficient_entry(c):
+    re, im, x = c
+    return ((re & 0x3FFF) << 18) | ((im & 0x3FFF) << 4) | x
 
 
 def update(average):
@@ -424,7 +438,8 @@ def update(average):
 
 
 def coefficient_words(coefficients):
-    return [pack_sample(coefficients[2 * j]) | (pack_sample(coefficients[2 * j + 1]) << 32)
+    return [coefficient_entry(coefficients[2 * j])
+            | (coefficient_entry(coefficients[2 * j + 1]) << 32)
             for j in range(len(coefficients) // 2)]
 
 

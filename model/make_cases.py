@@ -158,8 +158,10 @@ def run_case(name, lines, schedule, table, arm=None, expected_delay=None):
 
     measured = model.to_signed(offset, 32)
     assert (offset >> 40) & 1 and abs(measured - 64 * expected_delay) <= 4, measured
-    saturated = sum(1 for c in coefficients for v in c if v in (-32768, 32767))
-    summary.update(probe=result, offset=measured, saturated=saturated)
+    magnitudes = [abs(complex(a, b)) for a, b in result.average if a or b]
+    exponents = [c[2] for c in coefficients]
+    summary.update(probe=result, offset=measured, smallest=min(magnitudes),
+                   exponents_used=(min(exponents), max(exponents)))
     return summary
 
 
@@ -330,8 +332,6 @@ def probe_case(table):
         return model.fft(capture.samples, capture.headroom, table)[1], samples
 
     # Symbol 2 doubles the amplitude of the others to reach the next exponent.
-    # The base is the top of its exponent's range, because the averaged
-    # estimate must stay above 2048 or the coefficients saturate.
     for peak in range(11500, 3000, -500):
         base_exponent, base = exponent(peak)
         larger_exponent, larger = exponent(2 * peak)
@@ -351,12 +351,37 @@ def probe_case(table):
     return summary
 
 
+def probe_low_case(table):
+    config = Config(1, 192, 64)
+    configs = [DISABLED, config, DISABLED, DISABLED]
+    arm = model.Arm(channel=1, first=0, count=2, seed=0x5A3C, shift=1)
+
+    # 3,800 used subcarriers with a 12 dB tilt, at a level where the
+    # transform applies no shift
+    k = np.arange(SIZE)
+    frequency = np.where(k < SIZE // 2, k, k - SIZE)
+    used = np.abs(frequency) < 1900
+    tilt = 10 ** (-12 * (frequency + 1900) / 3800 / 20)
+    response = np.where(used, tilt, 0) * channel_response(2.5, 0.0, 0.0, 0)
+    wave = np.fft.ifft(probe_spectrum(arm.seed, response))
+    samples = with_prefix(quantize(wave, 48), config.cp)
+
+    period = SIZE + config.cp
+    placements = [(1, 5 + s * period, samples) for s in range(arm.count)]
+    lines = assemble(placements, junk_seed=0x4200)
+    summary = run_case("probe_low", lines, [(0, configs)], table, arm=arm,
+                       expected_delay=2.5)
+    assert summary["probe"].exponent == 0
+    return summary
+
+
 def main():
     table = model.twiddle_table()
     write_hex(os.path.join(CASES, "twiddle.hex"), 32, table)
 
     for name, build in (("workload", workload), ("mixed", mixed), ("window", window),
-                        ("peaks", peaks), ("probe", probe_case)):
+                        ("peaks", peaks), ("probe", probe_case),
+                        ("probe_low", probe_low_case)):
         summary = build(table)
         frontend = summary["frontend"]
         line = f"{name:9s} captured {frontend.captured} dropped " \
@@ -365,7 +390,8 @@ def main():
             result = summary["probe"]
             line += f" averaged {result.averaged} exponent {result.exponent}" \
                     f" offset {summary['offset']}" \
-                    f" saturated coefficients {summary['saturated']}"
+                    f" smallest estimate {summary['smallest']:.1f}" \
+                    f" coefficient exponents {summary['exponents_used']}"
         print(line)
         for p, amplitude, noise, index, level, level_without in summary.get("found", []):
             print(f"          symbol {p}: pass {p} peak at output {index} in group 127,"

@@ -217,34 +217,56 @@ def test_numbering_check_fails_on_a_whole_symbol():
 # COEFFICIENTS
 
 def check_coefficient(a, b, c):
-    """C times A must be 2^26 to within the seed and truncation errors."""
-    product = complex(a, b) * complex(*c)
+    """C times A must be 2^26 to within the seed error and one mantissa step."""
+    product = complex(a, b) * model.coefficient_value(c)
     magnitude = abs(complex(a, b))
-    return abs(product - 2 ** 26) <= 2 ** 26 * 2 ** -13 + 1.5 * magnitude
+    step = 2.0 ** (c[2] - 2)
+    return abs(product - 2 ** 26) <= 2 ** 26 * 2 ** -13 + 1.5 * step * magnitude
 
 
 def coefficient_inputs():
+    """Random estimates at every magnitude octave, and the exact powers of two
+    where the mantissa reaches 8192 before it is clipped."""
     rng = random.Random(31)
-    inputs = [(32767, 0), (-32768, -32768), (0, 3000), (2900, -2900), (12345, 6789)]
-    while len(inputs) < 3000:
-        a = rng.randint(-32768, 32767)
-        b = rng.randint(-32768, 32767)
-        if abs(complex(a, b)) >= 2 ** 26 / 32767 * 1.5:
+    inputs = [(32767, 0), (-32768, -32768), (0, 3000), (2900, -2900), (12345, 6789),
+              (2047, 0), (1448, 1448), (0, -1), (1, 1)]
+    for j in range(16):
+        for a, b in ((1 << j, 0), (-(1 << j), 0), (0, 1 << j), (0, -(1 << j))):
+            if -32768 <= a <= 32767 and -32768 <= b <= 32767:
+                inputs.append((a, b))
+    while len(inputs) < 6000:
+        bits = rng.randint(1, 15)
+        a = rng.randint(-(1 << bits), (1 << bits) - 1)
+        b = rng.randint(-(1 << bits), (1 << bits) - 1)
+        if a or b:
             inputs.append((a, b))
     return inputs
 
 
 def test_coefficient_times_estimate():
+    exponents = set()
     for a, b in coefficient_inputs():
-        assert check_coefficient(a, b, model.coefficient(a, b)), (a, b)
-    assert model.coefficient(0, 0) == (0, 0)
-    assert model.coefficient(1, 0) == (32767, 0)
+        c = model.coefficient(a, b)
+        assert check_coefficient(a, b, c), (a, b)
+        exponents.add(c[2])
+    assert exponents == set(range(16))
+    assert model.coefficient(0, 0) == (0, 0, 0)
+    assert model.coefficient(1, 0) == (8191, 0, 15)
+    assert model.coefficient(-1, 0) == (-8192, 0, 15)
 
 
 def test_coefficient_check_fails_without_conjugate():
     a, b = 12345, 6789
-    c = model.coefficient(a, b)
-    assert not check_coefficient(a, b, (c[0], -c[1]))
+    re, im, x = model.coefficient(a, b)
+    assert not check_coefficient(a, b, (re, -im, x))
+
+
+def test_coefficient_check_fails_on_a_fixed_scale():
+    # the former 16-bit format at 2^26: right for large estimates only
+    a, b = 1500, -700
+    power = a * a + b * b
+    fixed = (model.sat16(a * 2 ** 26 // power), model.sat16(-b * 2 ** 26 // power), 2)
+    assert not check_coefficient(a, b, fixed)
 
 
 # TIMING OFFSET
@@ -312,7 +334,7 @@ def check_probe(pairs, arm, delay):
     offset = model.to_signed(model.offset_word(result), 32)
     coefficients = model.update(result.average)
     return (abs(offset - 64 * delay) <= 3
-            and all(check_coefficient(a, b, c)
+            and all(c == (0, 0, 0) if (a, b) == (0, 0) else check_coefficient(a, b, c)
                     for (a, b), c in zip(result.average, coefficients)))
 
 
@@ -328,6 +350,52 @@ def test_probe_check_fails_on_wrong_seed():
     lines, configs = probe_lines(0xACE1, 2.5, symbols=2)
     pairs = model.stream(model.front_end(lines, [(0, configs)]).captures, TABLE)
     assert not check_probe(pairs, model.Arm(0, 0, 2, 0xACE2, 1), 2.5)
+
+
+def test_probe_at_a_low_level():
+    """Flat probe over 3,800 subcarriers with a 12 dB tilt at a symbol peak of
+    48, where the transform is unscaled and the averaged estimate lies between
+    about 500 and 2,250 on the used subcarriers."""
+    seed, delay = 0x5A3C, 2.5
+    k = np.arange(SIZE)
+    frequency = np.where(k < SIZE // 2, k, k - SIZE)
+    used = np.abs(frequency) < 1900
+    gain = 10 ** (-12 * (frequency + 1900) / 3800 / 20)
+    response = np.where(used, gain, 0) * np.exp(-2j * np.pi * k * delay / SIZE)
+    signs = 1 - 2 * np.array(model.lfsr_bits(seed))
+    wave = np.fft.ifft(signs * response)
+    scale = 48 / max(np.abs(wave.real).max(), np.abs(wave.imag).max())
+    body = [(model.round_half_up(v.real * scale), model.round_half_up(v.imag * scale))
+            for v in wave]
+    lines = one_channel_lines(cyclic_symbol(body, 192)) * 2
+    configs = [model.ChannelConfig(1, 192, 64)] + [model.RESET_CONFIG] * 3
+    pairs = model.stream(model.front_end(lines, [(0, configs)]).captures, TABLE)
+    arm = model.Arm(channel=0, first=0, count=2, seed=seed, shift=1)
+    result = model.probe(pairs, arm)
+    magnitude = np.array([abs(complex(*a)) for a in result.average])
+    assert result.exponent == 0
+    assert magnitude[used].min() < 1000 and magnitude[used].max() < 2500
+    assert check_probe(pairs, arm, delay)
+
+
+def flat_probe_estimates(peak, seed=0x1D2F):
+    signs = 1 - 2 * np.array(model.lfsr_bits(seed))
+    wave = np.fft.ifft(signs.astype(complex))
+    scale = peak / max(np.abs(wave.real).max(), np.abs(wave.imag).max())
+    body = [(model.round_half_up(v.real * scale), model.round_half_up(v.imag * scale))
+            for v in wave]
+    bins, exponent = model.fft(body, model.set_headroom(body), TABLE)
+    estimate = model.remove_pattern(bins, seed)
+    return exponent, min(abs(complex(a, b)) for a, b in estimate)
+
+
+def test_flat_probe_estimate_range():
+    # one step of the block exponent halves the estimate, down to the old
+    # clipping edge of the fixed 2^26 scale
+    below, smallest_below = flat_probe_estimates(11136)
+    above, smallest_above = flat_probe_estimates(11264)
+    assert (below, above) == (6, 7)
+    assert 4000 < smallest_below < 4100 and 2000 < smallest_above < 2048
 
 
 # PROBE WINDOW AND EXPONENT ALIGNMENT
@@ -466,7 +534,7 @@ def check_case(case, table):
 def test_committed_cases_match_the_model():
     table = read_hex(os.path.join(CASES, "twiddle.hex"))[1]
     assert table == TABLE
-    for name in ("workload", "mixed", "window", "peaks", "probe"):
+    for name in ("workload", "mixed", "window", "peaks", "probe", "probe_low"):
         assert check_case(load_case(name), table), name
 
 
