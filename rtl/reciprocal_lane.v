@@ -2,7 +2,7 @@
 module reciprocal_lane (
     input  wire        clk,
     input  wire [31:0] entry,          // real part in the upper half
-    output wire [31:0] coefficient     // 14 cycles after entry
+    output wire [31:0] coefficient     // mantissas and exponent, 14 cycles after entry
 );
 
     // TABLES
@@ -95,15 +95,15 @@ module reciprocal_lane (
         end
     endfunction
 
-    function [15:0] saturate;
-        input [43:0] value;
+    function [13:0] saturate;
+        input [34:0] value;
         begin
-            if (!value[43] && value[42:15] != 28'd0)
-                saturate = 16'h7fff;
-            else if (value[43] && value[42:15] != {28{1'b1}})
-                saturate = 16'h8000;
+            if (!value[34] && value[33:13] != 21'd0)
+                saturate = 14'h1fff;
+            else if (value[34] && value[33:13] != {21{1'b1}})
+                saturate = 14'h2000;
             else
-                saturate = value[15:0];
+                saturate = value[13:0];
         end
     endfunction
 
@@ -242,19 +242,21 @@ module reciprocal_lane (
     end
 
     // STAGE 14: SCALE AND SATURATE
-    // The product is scaled by 2^(z-22), done as a left shift by 9 and a
-    // right shift by 31-z so that one arithmetic shifter covers both signs.
-    wire [4:0]  shift13 = shift_pipe[5*11-1:5*10];
-    wire [4:0]  right_shift = 5'd31 - shift13;
-    wire signed [43:0] re_scaled = $signed({re_product13, 9'd0}) >>> right_shift;
-    wire signed [43:0] im_scaled = $signed({im_product13, 9'd0}) >>> right_shift;
+    // Each coefficient carries x = floor(z/2) and a mantissa shifted right by
+    // 20 - ceil(z/2). Only an exact power-of-two estimate reaches 8192, which
+    // is clipped to 8191.
+    wire [4:0]  zeros13 = shift_pipe[5*11-1:5*10];
+    wire [4:0]  half_zeros = {1'b0, zeros13[4:1]} + {4'd0, zeros13[0]};
+    wire [4:0]  right_shift = 5'd20 - half_zeros;
+    wire signed [34:0] re_scaled = re_product13 >>> right_shift;
+    wire signed [34:0] im_scaled = im_product13 >>> right_shift;
     reg  [31:0] coefficient14;
 
     always @(posedge clk) begin
         if (zero_pipe[10])
             coefficient14 <= 32'd0;
         else
-            coefficient14 <= {saturate(re_scaled), saturate(im_scaled)};
+            coefficient14 <= {saturate(re_scaled), saturate(im_scaled), zeros13[4:1]};
     end
 
     assign coefficient = coefficient14;
