@@ -316,13 +316,61 @@ Scan
 ----
 
 Every register but the divider and reset-synchronizer registers is a scan
-flop. Sixteen chains, each within one clock domain and under 1,000 flops, are
-stitched by location after the first placement. ``scan_mode`` holds both
-divider gates open, so that clk_dsp clocks every related domain, and passes
-each reset port straight to its domain. Clock gates take ``scan_en`` as their test enable. The shift-mode constraints
-leave ``scan_en`` free, so that capture cycles, in which all three related
-domains run from clk_dsp with the dividers bypassed, are timed too. No chain
-ends on the first stage of a synchronizer.
+flop. Sixteen chains, each within one clock domain, are stitched by location
+after the first placement. ``scan_mode`` holds both divider gates open, so that
+clk_dsp clocks every related domain, and passes each reset port straight to its
+domain. Clock gates take ``scan_en`` as their test enable. The shift-mode
+constraints leave ``scan_en`` free, so that capture cycles, in which all three
+related domains run from clk_dsp with the dividers bypassed, are timed too. No
+chain ends on the first stage of a synchronizer.
+
+The sixteen scan port pairs fix the chain count, so the chain length follows
+from the flop count. The first size estimate allowed 1,000 flops a chain, but
+one lane needs about 19,600 scan flops, and sixteen chains of 1,000 hold only
+16,000. We give every domain one chain and each further chain to the domain
+whose chains are then the longest, which keeps the longest chain as short as
+sixteen domain-pure chains allow. Within a domain the flops are then shared
+evenly:
+
+- no chain holds more than the balanced share of its domain, ceil(N / C) for N
+  scan flops on C chains
+- the longest chain of a domain holds at most 5% more flops than the shortest
+
+The placed-design check follows every chain from ``scan_in`` to ``scan_out``
+and measures both rules on the placed and on the final database. The counts
+below are those of the placement at commit 5282d66 (one pre-equalizer lane).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Domain
+     - Scan flops
+     - Chains
+     - Bound (flops a chain)
+   * - clk_dsp
+     - 13,043
+     - 10
+     - 1,305
+   * - clk_est
+     - 4,181
+     - 4
+     - 1,046
+   * - fe_clk
+     - 1,207
+     - 1
+     - 1,207
+   * - clk_ctl
+     - 1,124
+     - 1
+     - 1,124
+   * - all
+     - 19,555
+     - 16
+     -
+
+An eleventh clk_dsp chain would come from clk_est, whose chains would then
+hold 1,394 flops, so ten and four is the best split, and the clk_dsp share
+sets the longest chain at 1,305 flops.
 
 Floorplan
 ---------

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] clock_domains.tcl]
 
 set report [open $::env(REPORT) w]
 set failures 0
@@ -21,23 +22,28 @@ proc microns {dbu} {
     expr {[ord::dbu_to_microns $dbu]}
 }
 
-proc plain_name {name} {
-    string map {\\/ /} $name
+# LOGIC CELLS
+# Fill, decap and tap cells carry no logic and stay out of every count.
+proc logic_cell {master} {
+    expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}}
+}
+
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
 # STARTING AREA
 # The synthesized cells with their scan flops, before placement adds buffers, are those of
-# the floorplan's DEF. Taps and macros do not count.
+# the floorplan's DEF.
 proc cell_area {block} {
     set cells 0.0
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
-            set macros [expr {$macros + $area}]
-        } elseif {[$master getType] ne "CORE_WELLTAP"} {
-            set cells [expr {$cells + $area}]
+            set macros [expr {$macros + [master_area $master]}]
+        } elseif {[logic_cell $master]} {
+            set cells [expr {$cells + [master_area $master]}]
         }
     }
     list $cells $macros
@@ -60,13 +66,18 @@ proc start_masters {def} {
     return $masters
 }
 
+# The clocks of the functional constraints give each scan flop its domain.
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
 read_db $::env(INPUT_DB)
+read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 set block [ord::get_db_block]
 set start_cells 0.0
 dict for {name count} [start_masters $::env(START_DEF)] {
     set master [[ord::get_db] findMaster $name]
-    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
-        set start_cells [expr {$start_cells + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[logic_cell $master]} {
+        set start_cells [expr {$start_cells + $count * [master_area $master]}]
     }
 }
 set die [$block getDieArea]
@@ -79,16 +90,16 @@ set free_area [expr {$core_area - $macro_area}]
 set start_utilization [expr {100.0 * $start_cells / $free_area}]
 set placed_utilization [expr {100.0 * $placed_cells / $free_area}]
 result utilization [expr {abs($start_utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "starting %.1f%% (target %.1f +- %.1f), placed %.1f%%, cells %.0f um2, free %.0f um2" \
+    [format "starting %.1f%% (target %.1f +- %.1f), placed %.1f%%, logic cells %.0f um2 at start and %.0f placed, free %.0f um2" \
         $start_utilization $utilization_target $utilization_tolerance $placed_utilization \
-        $start_cells $free_area] $utilization_open
+        $start_cells $placed_cells $free_area] $utilization_open
 
 # THRESHOLD FLAVOURS
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {![logic_cell $master]} {
         continue
     }
     incr cells
@@ -98,7 +109,7 @@ foreach inst [$block getInsts] {
 }
 set slvt_share [expr {100.0 * $slvt / $cells}]
 result slvt_share [expr {$slvt_share <= $slvt_share_limit}] \
-    [format "%.1f%% of %d placed cells (limit %.0f%%)" $slvt_share $cells $slvt_share_limit]
+    [format "%.1f%% of %d logic cells (limit %.0f%%)" $slvt_share $cells $slvt_share_limit]
 
 # MACROS
 set macros {}
@@ -316,7 +327,115 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {$scan_flops > 0 && ![llength $plain_flops] && ![llength $enable_faults]}] \
     "$scan_flops scan flops, $kept_flops kept off the chains, [llength $plain_flops] plain [lrange $plain_flops 0 3], [llength $enable_faults] enable faults [lrange $enable_faults 0 3]"
-puts $report "NOTE scan_chains           not judged at this stage: the chains are stitched after placement"
+
+# SCAN CHAINS
+# Each chain is followed from scan_in to scan_out, from every flop's QN to the next SI pin
+# through the buffers and inverters that repair put in. No chain may hold more than the
+# balanced share of its domain, ceil(flops / chains), nor more than 5% over the shortest
+# chain of its domain.
+set chain_spread_limit 5.0
+
+proc chain_loads {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*\]} [$bterm getName]]} {
+                lappend loads $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend loads $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+set sources [clock_sources]
+set domain_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict incr domain_flops [clock_domain [$inst findITerm CLK] $sources]
+    }
+}
+
+set chain_faults {}
+set chain_lengths {}
+set chained {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_faults "chain $index reaches [llength $loads] scan inputs after $length flops"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match *dbBTerm* $load]} {
+            set end [$load getName]
+            break
+        }
+        set inst [$load getInst]
+        if {[dict exists $chained $inst]} {
+            lappend chain_faults "chain $index passes [plain_name [$inst getName]] again"
+            break
+        }
+        dict set chained $inst $index
+        dict set domains [clock_domain [$inst findITerm CLK] $sources] 1
+        incr length
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$end eq ""} {
+        lappend chain_faults "chain $index reaches no scan_out after $length flops"
+    } elseif {$end ne "scan_out\[$index\]"} {
+        lappend chain_faults "chain $index ends on $end"
+    } elseif {[dict size $domains] != 1 || [dict exists $domains ""]} {
+        lappend chain_faults "chain $index holds the domains {[dict keys $domains]}"
+    } else {
+        dict lappend chain_lengths [dict keys $domains] $length
+    }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained} {
+    lappend chain_faults "$unchained scan flops on no chain"
+}
+if {![dict size $chain_lengths]} {
+    lappend chain_faults "no chain found"
+}
+result scan_stitching [expr {![llength $chain_faults]}] \
+    "[dict size $chained] of $scan_flops scan flops on [llength [concat {*}[dict values $chain_lengths]]] chains [lrange $chain_faults 0 3]"
+
+foreach domain [lsort [dict keys $chain_lengths]] {
+    set lengths [dict get $chain_lengths $domain]
+    set flops [dict get $domain_flops $domain]
+    set chains [llength $lengths]
+    set bound [expr {($flops + $chains - 1) / $chains}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+    result scan_chains [expr {$longest <= $bound && $spread <= $chain_spread_limit}] \
+        [format "%-7s %5d flops on %2d chains, longest %4d (bound %d), shortest %4d, spread %.1f%% (limit %.0f%%)" \
+            $domain $flops $chains $longest $bound $shortest $spread $chain_spread_limit]
+}
 
 # VERDICT
 puts $report "check_floorplan: $failures failed"

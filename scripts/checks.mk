@@ -26,9 +26,10 @@ LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
-    utilization
+    utilization scan-chains
 
-OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
+    scan-chains
 
 # ALL OWN CHECKS
 # Every check runs, so that one miss does not hide the others.
@@ -108,8 +109,9 @@ crossing-arrivals: $(CHECK_DB)
 	    $(CHECKS)/crossing_arrivals_ff.txt $(CHECKS)/crossing_arrivals.rpt || status=1; \
 	exit $$status
 
-# SLVT SHARE AND STARTING UTILIZATION
-# Both come from the placed-design check, run on the database with clock trees.
+# SLVT SHARE, STARTING UTILIZATION AND CHAIN LENGTHS
+# All three come from the placed-design check, run on the database that the measurements
+# read.
 $(CHECKS)/check_floorplan.rpt: $(CHECK_DB) $(START_DEF) scripts/check_floorplan.tcl FORCE
 	@mkdir -p $(CHECKS) && rm -f $@
 	-INPUT_DB=$(CHECK_DB) START_DEF=$(START_DEF) REPORT=$@ \
@@ -122,5 +124,10 @@ slvt-share: $(CHECKS)/check_floorplan.rpt
 utilization: $(CHECKS)/check_floorplan.rpt
 	@grep -E "^(PASS|FAIL|OPEN) +utilization " $< || { echo "no utilization in $<"; exit 1; }
 	@grep -qE "^PASS +utilization " $<
+
+scan-chains: $(CHECKS)/check_floorplan.rpt
+	@grep -E "^(PASS|FAIL) +scan_(stitching|chains) " $< || { echo "no scan chains in $<"; exit 1; }
+	@grep -qE "^(PASS|FAIL) +scan_chains " $< || { echo "no chain lengths in $<"; exit 1; }
+	@! grep -qE "^FAIL +scan_(stitching|chains) " $<
 
 endif
