@@ -73,15 +73,6 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
     -output_drc $::env(OUTPUT)_drc.rpt -droute_end_iter $route_iterations
 puts "eco: [dict size $touched] nets routed again"
 
-# FILL AND SAVE
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT).odb
-write_def $::env(OUTPUT).def
-extract_for_timing $::env(OUTPUT).spef
-report_corners
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
+# FILL, SAVE AND TIMING ON EXTRACTED WIRES
+fill_save_and_extract $::env(OUTPUT)
+report_timing_and_area

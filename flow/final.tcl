@@ -3,14 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # VIEWS OF THE FINAL DATABASE
 # The netlist, parasitics and DEF all come from this one database.
-write_db $::env(OUTPUT).odb
-write_def $::env(OUTPUT).def
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
-extract_for_timing $::env(OUTPUT).spef
+save_and_extract $::env(OUTPUT)
 
 # REPORT
-report_corners
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
+report_timing_and_area

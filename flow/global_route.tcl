@@ -27,10 +27,6 @@ estimate_parasitics -global_routing
 check_antennas
 
 # REPORT AND SAVE
-report_corners
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
+report_timing_and_area
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

@@ -72,3 +72,27 @@ proc extract_for_timing {spef} {
     write_spef $spef
     read_parasitics $spef
 }
+
+# STAGE REPORT
+# The make targets print the worst slack, tns and design area lines of each stage log.
+proc report_timing_and_area {} {
+    report_corners
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_design_area
+}
+
+# SAVE AND EXTRACT
+proc save_and_extract {output} {
+    write_db $output.odb
+    write_def $output.def
+    extract_for_timing $output.spef
+}
+
+proc fill_save_and_extract {output} {
+    filler_placement $::filler_cells
+    global_connect
+    check_placement -verbose
+    save_and_extract $output
+}
