@@ -205,7 +205,8 @@ $(BUILD)/place/congestion.rpt: $(STAMPS)/congestion
 # PLACED-DESIGN CHECK
 check-floorplan: $(BUILD)/place/check_floorplan.rpt
 
-$(STAMPS)/check_floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.tcl flow/settings.tcl FORCE
+$(STAMPS)/check_floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.tcl \
+    scripts/clock_domains.tcl constraints/func.sdc flow/settings.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/place/check_floorplan.rpt: $(STAMPS)/check_floorplan
