@@ -6,6 +6,7 @@ SYNTHESIS := gatesyn
 ROUTER := laypnr
 EQUIVALENCE := eqcheck
 VIEWER := openroad
+TIMER := sta
 SIGNOFF := signoff
 
 comma := ,
@@ -21,6 +22,10 @@ ROUTE = $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
 # The timer's warnings for a constraint whose object list matches nothing.
 UNMATCHED_CONSTRAINT = grep -E 'STA-(0349|035[0-9]|036[0-9]|047[0-9])' $(1)
+
+# STAND-ALONE TIMING
+# The timer reads Verilog, Liberty, SPEF and SDC only, as an integrator's timer would.
+TIME = $(TIMER) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # EQUIVALENCE
 # The reference is the RTL written as word-level cells, with the SRAMs as boxes, and
