@@ -24,8 +24,10 @@ ROUTE = $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 UNMATCHED_CONSTRAINT = grep -E 'STA-(0349|035[0-9]|036[0-9]|047[0-9])' $(1)
 
 # STAND-ALONE TIMING
-# The timer reads Verilog, Liberty, SPEF and SDC only, as an integrator's timer would.
+# The timer reads Verilog, Liberty, SPEF and SDC only, as an integrator's timer would. Its
+# warnings for an object list that matches nothing carry bare numbers.
 TIME = $(TIMER) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+UNMATCHED_TIMED_CONSTRAINT = grep -E '^(Warning (349|35[0-9]|36[0-9]|47[0-9]):|Error)' $(1)
 
 # EQUIVALENCE
 # The reference is the RTL written as word-level cells, with the SRAMs as boxes, and
