@@ -161,6 +161,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # FULL SIGN-OFF
 # Every stage from synthesis to the GDS, then the sign-off command, which writes its figures

@@ -1,0 +1,23 @@
+# CELL LIBRARIES, NETLIST AND PARASITICS
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design -no_black_boxes $::env(TOP)
+read_spef $::env(SPEF_FILE)
+read_sdc $::env(SDC_FILE)
+
+# CONSTRAINT CHECK
+# Every endpoint is constrained, every input and output has a delay, and no clock or loop
+# is left open.
+with_output_to_variable findings { check_setup -verbose }
+set report [open $::env(REPORT) w]
+puts $report "sdc $::env(MODE): [llength [all_clocks]] clocks, [llength [all_registers]] registers"
+with_output_to_variable setup { report_worst_slack -max -digits 1 }
+with_output_to_variable hold { report_worst_slack -min -digits 1 }
+puts $report "sdc $::env(MODE): [string trim $setup], [string trim $hold] at SS"
+close $report
+if {[string trim $findings] ne ""} {
+    puts $findings
+    error "the constraints of $::env(MODE) leave paths or ports untimed"
+}
