@@ -102,6 +102,7 @@ proc base_name {name} {
 }
 
 set groups {}
+set pairs {}
 set pair_count 0
 dict for {inst pin} $clock_pin {
     set capture_domain [dict get $domain_of $inst]
@@ -139,6 +140,7 @@ dict for {inst pin} $clock_pin {
                 dict set groups $key [list 1 $difference $difference]
             }
             incr pair_count
+            dict set pairs [list $start $inst] [list $launch_domain $capture_domain]
         }
     }
 }
@@ -160,6 +162,20 @@ foreach key [lsort -index 2 [lsort -index 3 [dict keys $groups]]] {
     puts $report [format "%s %s %s %s %s %d %.1f %.1f" $verdict {*}$key $count $low $high]
 }
 close $report
+
+# REGISTER PAIRS
+# On request, one line a launch and capture register: clocks, clock pins and both arrivals.
+if {[info exists ::env(PAIRS)] && $::env(PAIRS) ne ""} {
+    set listing [open $::env(PAIRS) w]
+    dict for {pair clocks} $pairs {
+        lassign $pair start inst
+        puts $listing [list {*}$clocks \
+            [plain_name [$start getName]]/[dict get $clock_pin $start] [dict get $arrival_of $start] \
+            [plain_name [$inst getName]]/[dict get $clock_pin $inst] [dict get $arrival_of $inst]]
+    }
+    puts $listing "end [dict size $pairs] register pairs"
+    close $listing
+}
 
 puts "crossing_arrivals $::env(CORNER): [dict size $groups] crossings, $pair_count register pairs,\
     worst [format %.1f $worst] ps (limit $arrival_limit), $misses over, [llength $unreadable] unreadable"

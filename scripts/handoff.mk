@@ -18,7 +18,7 @@ HANDOFF_READBACKS := $(addprefix $(HANDOFF_WORK)/,router.passed physical.passed 
     $(foreach corner,$(HANDOFF_CORNERS),timer_$(corner).passed) \
     $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).passed))
 
-.PHONY: handoff handoff-views handoff-readback handoff-bad-inputs
+.PHONY: handoff handoff-views handoff-readback handoff-bad-inputs crossing-report
 
 handoff: handoff-views handoff-readback
 	@cat $(HANDOFF_WORK)/*.passed
@@ -162,3 +162,28 @@ handoff-bad-inputs: handoff-views handoff-readback
 	$(call bad_input,sdc_unmatched,$(TOP)_func.sdc,s/get_ports div_sync]/get_ports div_synch]/,sdc_func.passed,div_synch. not found)
 	$(call bad_input,sdc_open,$(TOP)_shift.sdc,/^set_output_delay/d,sdc_shift.passed,leave paths or ports untimed)
 	@rm -rf $(BAD_HANDOFF)
+
+# CROSSING-ARRIVAL REPORT
+# The own check's measurement runs on the final database at each corner and lists every
+# register pair besides. The 80 ps verdict is the own check's, so a miss there does not stop
+# the report, while a listing that is missing or cut short does.
+CROSSING := $(HANDOFF_WORK)/crossing
+
+# $(1) is the corner.
+define crossing_corner
+@LIB_FILES="$(LIB_FILES_$(1))" INPUT_DB=$(FINAL_DIR)/$(TOP).odb SDC_FILE=constraints/func.sdc \
+    SPEF_FILE=$(FINAL_DIR)/$(TOP).spef CORNER=$(1) REPORT=$(CROSSING)/groups_$(1).txt \
+    PAIRS=$(CROSSING)/pairs_$(1).txt \
+    $(call ROUTE,scripts/crossing_arrivals.tcl,$(CROSSING)/arrivals_$(1).log) > /dev/null || true
+
+endef
+
+crossing-report: $(HANDOFF)/crossing_arrivals.rpt
+	@sed -n '1,/^total/p' $<
+
+$(HANDOFF)/crossing_arrivals.rpt: $(HANDOFF_WORK)/final.stamp scripts/crossing_arrivals.tcl \
+    scripts/crossing_pairs.tcl scripts/clock_domains.tcl scripts/parasitics.tcl flow/setup.tcl
+	@mkdir -p $(CROSSING) && rm -f $(CROSSING)/pairs_*.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(call crossing_corner,$(corner)))
+	@tclsh scripts/crossing_pairs.tcl $(CROSSING)/pairs_ss.txt $(CROSSING)/pairs_ff.txt $@.new
+	@mv $@.new $@
