@@ -16,7 +16,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDO
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_READBACKS := $(addprefix $(HANDOFF_WORK)/,router.passed physical.passed netlist.passed \
     $(foreach corner,$(HANDOFF_CORNERS),timer_$(corner).passed) \
-    $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).passed))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc_$(mode)_$(corner).passed)))
 
 .PHONY: handoff handoff-views handoff-readback handoff-bad-inputs crossing-report
 
@@ -122,16 +122,23 @@ $(HANDOFF_WORK)/netlist.passed: $(HANDOFF_NETLIST) scripts/handoff_read_netlist.
 	@mv $@.new $@
 
 # The router's timer reads each mode's SDC on the final netlist, linked from Liberty alone,
-# with the slow parasitics. The stand-alone timer passes no clock through a clock gate whose
-# test enable is held high, and so leaves clk_est and clk_ctl untimed in shift mode.
-$(HANDOFF_WORK)/sdc_%.passed: $(HANDOFF)/$(TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF)/$(TOP)_ss.spef \
+# with each corner's libraries and parasitics. The stand-alone timer passes no clock through
+# a clock gate whose test enable is held high, and so leaves clk_est and clk_ctl untimed in
+# shift mode. $(1) is the mode and $(2) the corner.
+define handoff_sdc_readback
+$(HANDOFF_WORK)/sdc_$(1)_$(2).passed: $(HANDOFF)/$(TOP)_$(1).sdc $(HANDOFF_NETLIST) $(HANDOFF)/$(TOP)_$(2).spef \
     scripts/handoff_read_sdc.tcl
-	@rm -f $@
-	@NETLIST=$(HANDOFF_NETLIST) SPEF_FILE=$(HANDOFF)/$(TOP)_ss.spef SDC_FILE=$(HANDOFF)/$(TOP)_$*.sdc \
-	    MODE=$* REPORT=$@.new $(call ROUTE,scripts/handoff_read_sdc.tcl,$(HANDOFF_WORK)/read_sdc_$*.log) > /dev/null \
-	    || { $(call UNMATCHED_CONSTRAINT,$(HANDOFF_WORK)/read_sdc_$*.log); tail -5 $(HANDOFF_WORK)/read_sdc_$*.log; exit 1; }
-	@if $(call UNMATCHED_CONSTRAINT,$(HANDOFF_WORK)/read_sdc_$*.log); then exit 1; fi
-	@mv $@.new $@
+	@rm -f $$@
+	@LIB_FILES="$(LIB_FILES_$(2))" NETLIST=$(HANDOFF_NETLIST) SPEF_FILE=$(HANDOFF)/$(TOP)_$(2).spef \
+	    SDC_FILE=$(HANDOFF)/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(2) REPORT=$$@.new \
+	    $$(call ROUTE,scripts/handoff_read_sdc.tcl,$(HANDOFF_WORK)/read_sdc_$(1)_$(2).log) > /dev/null \
+	    || { $$(call UNMATCHED_CONSTRAINT,$(HANDOFF_WORK)/read_sdc_$(1)_$(2).log); \
+	    tail -5 $(HANDOFF_WORK)/read_sdc_$(1)_$(2).log; exit 1; }
+	@if $$(call UNMATCHED_CONSTRAINT,$(HANDOFF_WORK)/read_sdc_$(1)_$(2).log); then exit 1; fi
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc_readback,$(mode),$(corner)))))
 
 # READ-BACKS ON BAD INPUTS
 # Each case copies the views, breaks one of them, and runs the read-back that must catch
@@ -159,8 +166,8 @@ handoff-bad-inputs: handoff-views handoff-readback
 	$(call bad_input,physical_netlist,$(TOP)_physical.v,0$(comma)/^ TAPCELL/{/^ TAPCELL/d},physical.passed,physical netlist holds)
 	$(call bad_input,netlist,$(TOP).v,0$(comma)/^ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_Q /,netlist.passed,INVx1_ASAP7_75t_Q)
 	$(call bad_input,model_clock,$(TOP)_func_ff.lib,/^    pin("clk_dsp")/$(comma)/clock : true/{/clock : true/d},timer_ff.passed,clk_dsp is no clock pin)
-	$(call bad_input,sdc_unmatched,$(TOP)_func.sdc,s/get_ports div_sync]/get_ports div_synch]/,sdc_func.passed,div_synch. not found)
-	$(call bad_input,sdc_open,$(TOP)_shift.sdc,/^set_output_delay/d,sdc_shift.passed,leave paths or ports untimed)
+	$(call bad_input,sdc_unmatched,$(TOP)_func.sdc,s/get_ports div_sync]/get_ports div_synch]/,sdc_func_ss.passed,div_synch. not found)
+	$(call bad_input,sdc_open,$(TOP)_shift.sdc,/^set_output_delay/d,sdc_shift_ff.passed,leave paths or ports untimed)
 	@rm -rf $(BAD_HANDOFF)
 
 # CROSSING-ARRIVAL REPORT

@@ -12,10 +12,10 @@ read_sdc $::env(SDC_FILE)
 # is left open.
 with_output_to_variable findings { check_setup -verbose }
 set report [open $::env(REPORT) w]
-puts $report "sdc $::env(MODE): [llength [all_clocks]] clocks, [llength [all_registers]] registers"
+puts $report "sdc $::env(MODE) $::env(CORNER): [llength [all_clocks]] clocks, [llength [all_registers]] registers"
 with_output_to_variable setup { report_worst_slack -max -digits 1 }
 with_output_to_variable hold { report_worst_slack -min -digits 1 }
-puts $report "sdc $::env(MODE): [string trim $setup], [string trim $hold] at SS"
+puts $report "sdc $::env(MODE) $::env(CORNER): [string trim $setup], [string trim $hold]"
 close $report
 if {[string trim $findings] ne ""} {
     puts $findings

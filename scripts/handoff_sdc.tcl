@@ -77,10 +77,8 @@ proc reference_of {clock} {
 interp alias $resolver at_mean_arrival {} reference_of
 
 # COMMANDS OF THE MODE
-set source [open $::env(SDC_FILE)]
-set lines [split [read $source] \n]
-close $source
-
+# A sourced file is resolved in place, but for the sign-off's helper, whose procedures the
+# resolved file no longer needs.
 set output [open $::env(OUTPUT) w]
 puts $output "# $::env(MODE) mode of $::env(TOP), resolved from $::env(SDC_FILE) on the final layout"
 if {!$::env(KEEP_DRIVERS)} {
@@ -89,40 +87,50 @@ if {!$::env(KEEP_DRIVERS)} {
 puts $output ""
 
 set comments {}
-set text ""
 set count 0
-foreach line $lines {
-    if {$text eq "" && [regexp {^\s*(#.*)?$} $line]} {
-        lappend comments $line
-        continue
-    }
-    append text $line \n
-    if {![info complete $text]} {
-        continue
-    }
-    if {[regexp {^\s*source\M} $text]} {
-        set text ""
-        continue
-    }
-    set emitted {}
-    $resolver eval $text
+proc resolve_file {file} {
+    global resolver output comments arrival_notes emitted count
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
     set text ""
-    set comments [concat $comments $arrival_notes]
-    set arrival_notes {}
-    if {![llength $emitted]} {
-        continue
+    foreach line $lines {
+        if {$text eq "" && [regexp {^\s*(#.*)?$} $line]} {
+            lappend comments $line
+            continue
+        }
+        append text $line \n
+        if {![info complete $text]} {
+            continue
+        }
+        if {[regexp {^\s*source\s+(\S+)\s*$} $text -> sourced]} {
+            set text ""
+            if {![string match */signoff/sdc.tcl $sourced]} {
+                resolve_file [$resolver eval [list subst $sourced]]
+            }
+            continue
+        }
+        set emitted {}
+        $resolver eval $text
+        set text ""
+        set comments [concat $comments $arrival_notes]
+        set arrival_notes {}
+        if {![llength $emitted]} {
+            continue
+        }
+        foreach comment $comments {
+            puts $output $comment
+        }
+        foreach command $emitted {
+            puts $output $command
+            incr count
+        }
+        set comments {}
     }
-    foreach comment $comments {
-        puts $output $comment
+    if {$text ne ""} {
+        error "unfinished command at the end of $file"
     }
-    foreach command $emitted {
-        puts $output $command
-        incr count
-    }
-    set comments {}
 }
-if {$text ne ""} {
-    error "unfinished command at the end of $::env(SDC_FILE)"
-}
+resolve_file $::env(SDC_FILE)
 close $output
 puts "handoff_sdc: $count commands written to $::env(OUTPUT)"
