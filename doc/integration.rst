@@ -381,7 +381,7 @@ The read-backs are:
    * - netlist
      - the timer
      - every instance links to a Liberty cell, with the count of the database
-   * - SDC of each mode on the netlist and the SS SPEF
+   * - SDC of each mode on the netlist, at SS and at FF with that corner's SPEF
      - the router's timer
      - no object is unmatched and the constraint check finds nothing open
 

@@ -3,9 +3,9 @@ r15: hand-off views and crossing-arrival report
 
 The layout was built from synthesis to GDS with ``make gds`` on four threads at commit
 5282d66, whose flow and RTL the hand-off commits leave unchanged. ``make handoff`` and
-``make crossing-report`` then wrote the views and the report from that final database with
-the scripts of commits f48da05 and dcde77b. The sign-off command was not run on this
-build.
+``make crossing-report`` then wrote the views and the report from that final database, last
+from an empty ``build/handoff/`` with the scripts of commit d3f8375. The sign-off command was
+not run on this build.
 
 Cause and fix
 -------------
@@ -44,8 +44,10 @@ The read-backs of ``make handoff``::
     signal pins 902, by layer: M4 351 M5 551
     obstructions by layer: M1 84071 M2 95208 M3 64565 M4 27328 M5 9709 M6 3508 M7 1616 M8 10 M9 14
     routed 902 nets from the top's ports to the block's pins, 0 violations
-    sdc func: worst slack max 40.0, worst slack min 25.2 at SS
-    sdc shift: worst slack max 5281.3, worst slack min 25.2 at SS
+    sdc func ff: worst slack max 319.1, worst slack min 11.7
+    sdc func ss: worst slack max 40.0, worst slack min 25.2
+    sdc shift ff: worst slack max 6222.9, worst slack min 7.6
+    sdc shift ss: worst slack max 5281.3, worst slack min 25.2
     model ff: 420 outputs and 478 data inputs timed, 0 without an arc, scan_en scan_mode held at 0
     model ss: 420 outputs and 478 data inputs timed, 0 without an arc, scan_en scan_mode held at 0
 
@@ -57,8 +59,8 @@ message expected::
     case physical_netlist: physical.passed fails as it should: ... physical netlist holds 356254 instances, the final database 356255
     case netlist: netlist.passed fails as it should: Warning 199: ... module INVx1_ASAP7_75t_Q not found for instance _091852_.
     case model_clock: timer_ff.passed fails as it should: ... clk_dsp is no clock pin in build/handoff_bad/channelbill_func_ff.lib
-    case sdc_unmatched: sdc_func.passed fails as it should: [WARNING STA-0366] port 'div_synch' not found. Near it: div_sync.
-    case sdc_open: sdc_shift.passed fails as it should: ... the constraints of shift leave paths or ports untimed
+    case sdc_unmatched: sdc_func_ss.passed fails as it should: [WARNING STA-0366] port 'div_synch' not found. Near it: div_sync.
+    case sdc_open: sdc_shift_ff.passed fails as it should: ... the constraints of shift leave paths or ports untimed
 
 The mean clock arrivals that the hand-off SDC notes beside the budgets' reference
 registers:
@@ -109,7 +111,6 @@ Every one of the 2,228 pairs stays within the plan's 80 ps at both corners, with
 Not checked
 -----------
 
-- Each SDC was read back with the SS libraries and SPEF only. The FF corner was not read.
 - Both SPEF files come from the kit's one set of extraction rules, so no RC corner differs
   between them.
 - The LEF's supply pins reach 9 nm past the north and south edges, as the grid draws the
