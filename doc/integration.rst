@@ -125,11 +125,11 @@ is the sequence we recommend.
 Port budgets
 ------------
 
-Each budget is the external delay that the block allows, measured from the
-mean clock arrival at the block's registers of the port's clock. The hand-off
-SDC and the timing models carry them as numbers, with a reference register
-that stands for the mean arrival. Every input is assumed to be driven by a
-BUFx4_ASAP7_75t_R, and every output to see 5 fF.
+Each budget is the delay outside the block, counted from the mean arrival of
+the port's clock at the block's registers. The hand-off SDC gives them as
+numbers, each against a reference register that stands for the mean arrival,
+and the timing models were written with them. Every input is assumed to be
+driven by a BUFx4_ASAP7_75t_R, and every output to see 5 fF.
 
 .. list-table:: Functional mode (``func``)
    :header-rows: 1
@@ -222,8 +222,8 @@ Power
 -----
 
 The block has one supply, VDD, with VSS as ground. Its grid runs M1 and M2
-rails, an M5/M6 mesh, M7 bridges, and M8 and M9 straps of 1.6 um that run
-north to south on a 50 um pitch per rail. The LEF shows VDD and VSS as pins on
+rails, an M5/M6 mesh, M7 bridges, and straps of 1.6 um on a 50 um pitch per
+rail, east to west on M8 and north to south on M9. The LEF shows VDD and VSS as pins on
 the M9 straps only:
 
 .. list-table::
@@ -283,7 +283,9 @@ The shift procedure is:
    gates are then held open, so clk_dsp clocks all three related domains, and
    each reset port reaches its domain directly.
 2. Hold the four reset ports high and ``div_sync`` low.
-3. Drive clk_dsp and fe_clk from the same 100 MHz tester clock.
+3. Run clk_dsp and fe_clk at 100 MHz. Each chain lies within one domain, so
+   the two clocks need no fixed phase. The block's shift check drives both
+   from one clock.
 4. Set ``scan_en`` to 1 and shift for as many cycles as the longest chain.
    Each stage inverts, so a chain of L flops returns its input of L cycles
    before, inverted when L is odd.
@@ -300,43 +302,67 @@ final files are missing. The views are not kept in the repository.
 .. list-table::
    :header-rows: 1
 
-   * - File
+   * - File in ``build/handoff/``
      - View
      - Corner
      - Mode
+     - Target
    * - ``channelbill.gds``
      - layout, copy of the final GDS
      -
      -
+     - ``make handoff``
    * - ``channelbill.lef``
-     - abstract: size, pins with layers, obstructions per layer, VDD and VSS
-       on the M9 straps
+     - abstract: size, pins with layers, obstructions per layer, VDD and
+       VSS on the M9 straps
      -
      -
+     - ``make handoff``
    * - ``channelbill_func_ss.lib``
      - timing model, clock pins ``clk_dsp`` and ``fe_clk``
      - SS
      - func
+     - ``make handoff``
    * - ``channelbill_func_ff.lib``
      - timing model, clock pins ``clk_dsp`` and ``fe_clk``
      - FF
      - func
+     - ``make handoff``
    * - ``channelbill.v``
      - netlist without fill, taps and decaps
      -
      -
+     - ``make handoff``
    * - ``channelbill_physical.v``
      - netlist with every cell
      -
      -
-   * - ``channelbill_ss.spef``, ``channelbill_ff.spef``
+     - ``make handoff``
+   * - ``channelbill_ss.spef``
      - parasitics
-     - SS, FF
+     - SS
      -
-   * - ``channelbill_func.sdc``, ``channelbill_shift.sdc``
+     - ``make handoff``
+   * - ``channelbill_ff.spef``
+     - parasitics
+     - FF
+     -
+     - ``make handoff``
+   * - ``channelbill_func.sdc``
      - stand-alone constraints
-     -
-     - func, shift
+     - SS and FF
+     - func
+     - ``make handoff``
+   * - ``channelbill_shift.sdc``
+     - stand-alone constraints
+     - SS and FF
+     - shift
+     - ``make handoff``
+   * - ``crossing_arrivals.rpt``
+     - crossing-arrival report
+     - SS and FF
+     - func
+     - ``make crossing-report``
 
 The abstract keeps every shape as drawn within 5 um of the block's edge and
 closes each layer that the block uses behind that band. With merged shapes, a
@@ -370,7 +396,7 @@ The read-backs are:
    * - LEF and SS model as a macro in a small top
      - the router
      - every pin has a shape, VDD and VSS lie on M9 only, M1 to M7 are
-       obstructed, and every top port routes to its pin without overflow
+       obstructed, and every top port routes to its pin with no violation
    * - physical netlist
      - the router
      - it links against the cells' LEF with the instance count of the database
