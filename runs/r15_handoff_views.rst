@@ -28,7 +28,8 @@ Cause and fix
 Results
 -------
 
-The final stage's own figures, both corners in one session::
+The layout's own figures: global route left an overflow of 79 tracks, the ECO's detailed
+route ended with no violation, and the final stage read, both corners in one session::
 
     worst slack max 39.96
     worst slack min 11.66
@@ -112,6 +113,7 @@ Not checked
 -----------
 
 - Both SPEF files come from the kit's one set of extraction rules, so no RC corner differs
-  between them.
+  between them. The two extractions differ only in 667 coupling values, at the sixth
+  digit.
 - The LEF's supply pins reach 9 nm past the north and south edges, as the grid draws the
   straps. The router's read-back accepted them, and no other tool was tried.
