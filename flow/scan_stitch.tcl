@@ -102,18 +102,45 @@ proc serpentine {units direction} {
     return $ordered
 }
 
+# Strips are cut by flop count, the first (flops mod chains) of them one flop longer. A
+# synchronizer pair that would overrun its strip by one trades places with the next single
+# flop in x, so that no chain exceeds its domain's balanced share.
 set chains {}
 foreach domain [lsort [dict keys $units]] {
     set by_x [lsort -real -index 0 [dict get $units $domain]]
     set count [dict get $chains_of $domain]
-    set total [llength $by_x]
-    for {set strip 0} {$strip < $count} {incr strip} {
-        set first [expr {$strip * $total / $count}]
-        set last [expr {($strip + 1) * $total / $count - 1}]
-        set middle [expr {($first + $last + 1) / 2}]
+    set flops_total [flop_count $by_x]
+    set strips {}
+    set strip {}
+    set filled 0
+    set end 0
+    set index 0
+    for {set number 0} {$number < $count} {incr number} {
+        incr end [expr {$flops_total / $count + ($number < $flops_total % $count)}]
+        while {$filled < $end} {
+            set size [llength [lindex $by_x $index 2]]
+            if {$filled + $size > $end} {
+                set single [lsearch -start $index -index 2 -regexp $by_x {^\S+$}]
+                if {$single < 0} {
+                    error "no single flop left to finish a strip of $domain"
+                }
+                set pair [lindex $by_x $index]
+                lset by_x $index [lindex $by_x $single]
+                lset by_x $single $pair
+                continue
+            }
+            lappend strip [lindex $by_x $index]
+            incr filled $size
+            incr index
+        }
+        lappend strips $strip
+        set strip {}
+    }
+    foreach strip $strips {
+        set middle [expr {([llength $strip] + 1) / 2}]
         set members {}
-        foreach unit [concat [serpentine [lrange $by_x $first [expr {$middle - 1}]] north] \
-                          [serpentine [lrange $by_x $middle $last] south]] {
+        foreach unit [concat [serpentine [lrange $strip 0 [expr {$middle - 1}]] north] \
+                          [serpentine [lrange $strip $middle end] south]] {
             lappend members {*}[lindex $unit 2]
         }
         lappend chains [list $domain $members]
