@@ -488,6 +488,200 @@
         check_counts(1, 1, 0);
     endtask
 
+    // RESETS AT EVERY EDGE
+    // A status read and a two-word write are sent while one reset port falls
+    // at a swept clk_dsp edge around them, from four clk_ctl cycles before
+    // the first word is offered to the end of both responses. The fabric's
+    // view decides what is owed: a request taken whole before the reset is
+    // answered, or left unanswered or closed by the abort word where the
+    // reset is rst_ctl_n; one cut by rst_ctl_n gets no response; one taken
+    // after the reset is answered. Each point ends with two requests that
+    // must be answered, which a wrong framing flag would swallow.
+    localparam int EDGE_FIRST = -16;           // clk_dsp edges from the first word's edge
+    localparam int EDGE_LAST  = 63;
+
+    function automatic bit abort_word(logic [63:0] word);
+        return word[63:60] == OP_ABORT && word[39:24] == 0 && word[11:8] == ABORTED && word[57:56] == 0
+               && word[15:12] == 0 && word[7:1] == 0 && ^word == 1'b0;
+    endfunction
+
+    // Returns the index of the next kept packet, having judged the one that
+    // belongs to the request, if it is there.
+    function automatic int judge_kept(string what, int packet, int first, logic [63:0] request, int length,
+                                      bit owed, bit may_close, bit may_abort);
+        logic [63:0] head;
+        int size;
+        int data;
+        if (packet >= kept_sizes.size() || kept_words[first][23:16] != request[23:16]) begin
+            if (owed)
+                fail($sformatf("%s: no response", what));
+            else
+                edge_unanswered++;
+            return packet;
+        end
+        head = kept_words[first];
+        size = kept_sizes[packet];
+        if (head === reply_header(request, OK, length)) begin
+            data = length;
+        end else if (may_abort && head === reply_header(request, ABORTED, 0)) begin
+            data = 0;
+        end else begin
+            fail($sformatf("%s: response header %h", what, head));
+            return packet + 1;
+        end
+        if (size != data + 1) begin
+            if (may_close && size >= 2 && size <= data + 1 && abort_word(kept_words[first + size - 1]))
+                edge_closed++;
+            else
+                fail($sformatf("%s: response of %0d words for a header of length %0d", what, size, data));
+        end
+        return packet + 1;
+    endfunction
+
+    // The forked branches write these, so they live outside the task.
+    logic [63:0]  edge_status_request;
+    logic [63:0]  edge_write_request;
+    int           edge_words_taken;
+
+    task automatic packet_edge_point(bit dsp, bit est, bit ctl, int lead);
+        longint words_before;
+        longint limit;
+        int packet;
+        int first;
+        int failed;
+        int value;
+        int issue_edges;
+        string port;
+        string where;
+        failed = failures;
+        port = dsp ? "rst_dsp_n" : est ? "rst_est_n" : "rst_ctl_n";
+        where = $sformatf("%s falling %0d clk_dsp edges after the first word's edge", port, lead);
+        value = bench_cp[0];
+        issue_edges = lead < 0 ? (3 - lead) / 4 + 1 : 0;
+        kept_words.delete();
+        kept_sizes.delete();
+        keep_responses = 1'b1;
+        edge_words_taken = 0;
+        @(posedge ctl_tick);
+        words_before = in_words_taken;
+        fork
+            begin
+                repeat (issue_edges) @(posedge ctl_tick);
+                build(OP_STATUS, 0, 0, 0);
+                edge_status_request = request_words[0];
+                issue(-1, 0);
+                build(OP_CONFIG, 0, 1, 1);
+                add(64'(value));
+                edge_write_request = request_words[0];
+                issue(-1, 0);
+            end
+            begin
+                repeat (lead + 4 * issue_edges) @(posedge clk_dsp);
+                #0.1;
+                assert_resets(dsp, est, ctl, 1'b0);
+                repeat (64) @(posedge clk_dsp);
+                #0.1;
+                edge_words_taken = int'(in_words_taken - words_before);
+                release_resets();
+                if (ctl)
+                    reset_bench_config();
+            end
+        join
+
+        // everything offered is taken, and every response has left
+        limit = dsp_cycle + 4000;
+        while ((in_queue.size() > 0 || in_offered) && dsp_cycle < limit)
+            @(posedge ctl_tick);
+        repeat (2 * RESPONSE_BOUND) @(posedge ctl_tick);
+        keep_responses = 1'b0;
+        if (in_queue.size() > 0 || in_offered)
+            fail($sformatf("%s: the request words were not all taken after the reset", where));
+
+        // status read, then the write
+        packet = 0;
+        first = 0;
+        packet = judge_kept({where, ", status read"}, packet, first, edge_status_request, 3, !ctl || edge_words_taken < 1,
+                            ctl, !ctl);
+        first = 0;
+        for (int i = 0; i < packet; i++)
+            first += kept_sizes[i];
+        packet = judge_kept({where, ", write"}, packet, first, edge_write_request, 0, !ctl || edge_words_taken < 2, ctl,
+                            !ctl);
+        for (int i = packet; i < kept_sizes.size(); i++) begin
+            first = 0;
+            for (int j = 0; j < i; j++)
+                first += kept_sizes[j];
+            fail($sformatf("%s: a response that no request owes, header %h", where, kept_words[first]));
+        end
+        if (ctl && edge_words_taken == 2 && packet > 1)
+            fail($sformatf("%s: the write cut after its header was answered", where));
+
+        // framing is right again
+        build(OP_STATUS, 0, 0, 0);
+        issue(OK, 3);
+        collect(4000);
+        build(OP_CONFIG, 0, 1, 1);
+        add(64'(bench_cp[0]));
+        issue(OK, 0);
+        collect(4000);
+
+        // a full reset clears the framing flags, so the next point starts clean
+        edge_cut[edge_words_taken > 3 ? 3 : edge_words_taken]++;
+        if (failures != failed) begin
+            edge_failed++;
+            $display("bench: %s failed, full reset", where);
+            full_reset();
+        end
+    endtask
+
+    int           edge_cut [4];                // points by request words taken before the reset ended
+    int           edge_closed;
+    int           edge_unanswered;
+    int           edge_failed;
+
+    task automatic packet_edge_sweep(bit dsp, bit est, bit ctl);
+        out_ready_percent = 100;
+        in_gap_percent = 0;
+        edge_closed = 0;
+        edge_unanswered = 0;
+        edge_failed = 0;
+        for (int i = 0; i < 4; i++)
+            edge_cut[i] = 0;
+        for (int lead = EDGE_FIRST; lead <= EDGE_LAST; lead++)
+            packet_edge_point(dsp, est, ctl, lead);
+        $display("bench: %0d reset edges, %0d, %0d, %0d and %0d with 0 to 3 request words taken before",
+                 EDGE_LAST - EDGE_FIRST + 1, edge_cut[0], edge_cut[1], edge_cut[2], edge_cut[3]);
+        $display("bench: %0d responses closed by the abort word, %0d requests unanswered, %0d edges failed",
+                 edge_closed, edge_unanswered, edge_failed);
+    endtask
+
+    // A symbol's readout is cut by the reset falling in each clk_dsp cycle
+    // of the clk_ctl cycle, with bur_ready random. Pairs taken before it are
+    // compared as usual, and the symbol after the last cut must be exact.
+    task automatic stream_edge_sweep(int channel, bit dsp, bit est);
+        int number;
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        for (int phase = 0; phase < 4; phase++) begin
+            number = marks_sent[channel];
+            play_optional[channel][number] = 1'b1;
+            fe_play_symbol(channel, 0);
+            wait_pairs(channel, number, 200 + 400 * phase, 60000);
+            @(posedge ctl_tick);
+            repeat (phase) @(posedge clk_dsp);
+            #0.1;
+            assert_resets(dsp, est, 1'b0, 1'b0);
+            repeat (64) @(posedge clk_dsp);
+            #0.1;
+            release_resets();
+            fe_wait();
+        end
+        ready_mode = READY_HIGH;
+        number = marks_sent[channel];
+        fe_play_symbol(channel, 1);
+        wait_symbol(channel, number, 60000);
+    endtask
+
     // RESET OF CLK_CTL ALONE
     task automatic run_reset_ctl();
         int channel;
@@ -567,6 +761,8 @@
         wait_quiet(8000, lines_cycles(symbol_lines(channel, 0)));
         stream_missing(channel, 1);
         check_counts(channel, case_marks[channel], 0);
+
+        packet_edge_sweep(1'b0, 1'b0, 1'b1);
     endtask
 
     // RESET OF CLK_DSP ALONE
@@ -646,6 +842,11 @@
         wait_symbol(0, number, 60000);
         dsp_cycles(1000);
         stream_missing(0, 1);
+
+        packet_edge_sweep(1'b1, 1'b0, 1'b0);
+        stream_edge_sweep(0, 1'b1, 1'b0);
+        dsp_cycles(1000);
+        stream_missing(0, 1);
     endtask
 
     // RESET OF CLK_EST ALONE
@@ -701,6 +902,11 @@
         check_word("status word 1 after rst_est_n", status_word[1], 64'd0, 64'h3801);
         check_word("status word 2 after rst_est_n", status_word[2], 64'd0, 64'h100_0000_0000);
         read_coefficients(0, 1, NO_DATA);
+        stream_missing(channel, 1);
+
+        packet_edge_sweep(1'b0, 1'b1, 1'b0);
+        stream_edge_sweep(channel, 1'b0, 1'b1);
+        dsp_cycles(1000);
         stream_missing(channel, 1);
     endtask
 

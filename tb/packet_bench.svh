@@ -48,6 +48,12 @@
     logic [63:0]  reply [$];
     longint       reply_latency = 0;         // clk_ctl cycles, last request word to reply header
 
+    // Responses that a reset may cut are kept whole, packet after packet,
+    // and judged by the run.
+    bit           keep_responses = 1'b0;
+    logic [63:0]  kept_words [$];
+    int           kept_sizes [$];
+
     // RESET RULES AT THE PACKET PORT
     int           ctl_low_edges    = 0;
     int           domain_low_edges = 0;
@@ -185,6 +191,13 @@
         longint start;
         logic [63:0] expected;
         logic [63:0] closing;
+        if (keep_responses) begin
+            foreach (out_words[i])
+                kept_words.push_back(out_words[i]);
+            kept_sizes.push_back(out_words.size());
+            last_response_end = ctl_cycle;
+            return;
+        end
         responses_done++;
         if (unchecked_traffic)
             return;
@@ -225,10 +238,10 @@
     endfunction
 
     // Waits for one more response; the engine has checked it by then.
-    task automatic collect();
+    task automatic collect(longint cycles = 60000);
         longint limit;
         responses_waited++;
-        limit = dsp_cycle + 60000;
+        limit = dsp_cycle + cycles;
         while (responses_done < responses_waited && dsp_cycle < limit)
             @(posedge ctl_tick);
         if (responses_done < responses_waited) begin
