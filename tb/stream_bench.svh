@@ -204,11 +204,14 @@
         return -1;
     endfunction
 
-    // The beat offered since the last falling edge is taken at this rising edge.
+    // The beat offered since the last falling edge is taken at this rising
+    // edge. It stays on the port until the falling edge but no longer counts
+    // as offered, so fe_stop in this half cycle does not wait for it again.
     function automatic void fe_take();
         int s;
         if (!fe_offered)
             return;
+        fe_offered = 1'b0;
         fe_lines_taken++;
         if (fe_offered_line >= 0 && fe_offered_line == fe_watch_line)
             fe_watch_cycle = dsp_cycle;
