@@ -129,7 +129,7 @@
     task automatic run_probe();
         int channel;
         logic [63:0] again;
-        watchdog_limit = 400000;
+        watchdog_limit = 500000;
         start_run("probe", 1, 1);
         channel = arm_mem[0];
         start_update(NO_DATA);
@@ -192,6 +192,20 @@
         // a zero symbol, then an impulse
         synthetic_probe(channel, 1'b0);
         synthetic_probe(channel, 1'b1);
+
+        // the lowest probe level, whose coefficients span exponents 4 to 15
+        start_run("probe_low", 1, 1);
+        channel = arm_mem[0];
+        arm_probe(channel, arm_mem[1], OK);
+        fe_play(0, fe_lines, 4'hF);
+        wait_stream(lines_cycles(fe_lines));
+        dsp_cycles(1000);
+        check_case_counts();
+        check_probe_status(channel, status_mem[0]);
+        start_update(OK);
+        check_probe_status(channel, coef_status_mem[0]);
+        check_coefficients(0, PAIRS);
+        check_offset(offset_mem[0]);
     endtask
 
     // BACKPRESSURE

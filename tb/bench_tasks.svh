@@ -236,7 +236,8 @@
     // PROBE OF A SYMBOL THE BENCH CAN WORK OUT
     // A zero symbol gives a zero average, zero coefficients and no valid
     // offset. An impulse gives +-1 in every estimate, so every coefficient
-    // saturates, and the offset comes from the pattern's sign changes.
+    // takes exponent 15 with a mantissa of -8,192 or 8,191 (8,192 clipped),
+    // and the offset comes from the pattern's sign changes.
     bit           pattern [SIZE];
 
     function automatic void make_pattern(int seed);
@@ -285,7 +286,7 @@
     function automatic logic [31:0] synthetic_coefficient(bit impulse, int k);
         if (!impulse)
             return 32'd0;
-        return pattern[k] ? 32'h8000_0000 : 32'h7FFF_0000;
+        return pattern[k] ? 32'h8000_000F : 32'h7FFC_000F;
     endfunction
 
     task automatic synthetic_probe(int channel, bit impulse);
