@@ -503,14 +503,9 @@
     endtask
 
     // RESETS AT EVERY EDGE
-    // A status read and a two-word write are sent while one reset port falls
-    // at a swept clk_dsp edge around them, from four clk_ctl cycles before
-    // the first word is offered to the end of both responses. The fabric's
-    // view decides what is owed: a request taken whole before the reset is
-    // answered, or left unanswered or closed by the abort word where the
-    // reset is rst_ctl_n; one cut by rst_ctl_n gets no response; one taken
-    // after the reset is answered. Each point ends with two requests that
-    // must be answered, which a wrong framing flag would swallow.
+    // What the block owes follows from the request words that the fabric saw
+    // taken before the reset ended, since a word lost inside the block at the
+    // reset's edge shows only as a missing response or wrong framing later.
     localparam int EDGE_FIRST = -16;           // clk_dsp edges from the first word's edge
     localparam int EDGE_LAST  = 63;
 
@@ -606,7 +601,7 @@
         limit = dsp_cycle + 4000;
         while ((in_queue.size() > 0 || in_offered) && dsp_cycle < limit)
             @(posedge ctl_tick);
-        repeat (2 * RESPONSE_BOUND) @(posedge ctl_tick);
+        repeat (RESPONSE_BOUND + 8) @(posedge ctl_tick);
         keep_responses = 1'b0;
         if (in_queue.size() > 0 || in_offered)
             fail($sformatf("%s: the request words were not all taken after the reset", where));
