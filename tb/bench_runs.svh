@@ -517,7 +517,7 @@
     // Returns the index of the next kept packet, having judged the one that
     // belongs to the request, if it is there.
     function automatic int judge_kept(string what, int packet, int first, logic [63:0] request, int length,
-                                      bit owed, bit may_close, bit may_abort);
+                                      bit owed, bit may_close, bit may_abort, bit before_reset);
         logic [63:0] head;
         int size;
         int data;
@@ -530,6 +530,8 @@
         end
         head = kept_words[first];
         size = kept_sizes[packet];
+        if (before_reset && kept_offered[packet] >= edge_release_cycle)
+            fail($sformatf("%s: a request taken whole before the reset was answered after it", what));
         if (head === reply_header(request, OK, length)) begin
             data = length;
         end else if (may_abort && head === reply_header(request, ABORTED, 0)) begin
@@ -551,6 +553,7 @@
     logic [63:0]  edge_status_request;
     logic [63:0]  edge_write_request;
     int           edge_words_taken;
+    longint       edge_release_cycle;
 
     task automatic packet_edge_point(bit dsp, bit est, bit ctl, int lead);
         longint words_before;
@@ -569,6 +572,7 @@
         issue_edges = lead < 0 ? (3 - lead) / 4 + 1 : 0;
         kept_words.delete();
         kept_sizes.delete();
+        kept_offered.delete();
         keep_responses = 1'b1;
         edge_words_taken = 0;
         @(posedge ctl_tick);
@@ -591,6 +595,7 @@
                 repeat (64) @(posedge clk_dsp);
                 #0.1;
                 edge_words_taken = int'(in_words_taken - words_before);
+                edge_release_cycle = ctl_cycle;
                 release_resets();
                 if (ctl)
                     reset_bench_config();
@@ -610,12 +615,12 @@
         packet = 0;
         first = 0;
         packet = judge_kept({where, ", status read"}, packet, first, edge_status_request, 3, !ctl || edge_words_taken < 1,
-                            ctl, !ctl);
+                            ctl, !ctl, ctl && edge_words_taken >= 1);
         first = 0;
         for (int i = 0; i < packet; i++)
             first += kept_sizes[i];
         packet = judge_kept({where, ", write"}, packet, first, edge_write_request, 0, !ctl || edge_words_taken < 2, ctl,
-                            !ctl);
+                            !ctl, ctl && edge_words_taken >= 3);
         for (int i = packet; i < kept_sizes.size(); i++) begin
             first = 0;
             for (int j = 0; j < i; j++)

@@ -53,6 +53,7 @@
     bit           keep_responses = 1'b0;
     logic [63:0]  kept_words [$];
     int           kept_sizes [$];
+    longint       kept_offered [$];          // clk_ctl edge that put the header on the port
 
     // RESET RULES AT THE PACKET PORT
     int           ctl_low_edges    = 0;
@@ -195,6 +196,7 @@
             foreach (out_words[i])
                 kept_words.push_back(out_words[i]);
             kept_sizes.push_back(out_words.size());
+            kept_offered.push_back(out_offer_cycle);
             last_response_end = ctl_cycle;
             return;
         end
