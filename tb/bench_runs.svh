@@ -654,7 +654,7 @@
     int           edge_failed;
 
     task automatic packet_edge_sweep(bit dsp, bit est, bit ctl);
-        out_ready_percent = 100;
+        out_ready_percent = 70;
         in_gap_percent = 0;
         edge_closed = 0;
         edge_unanswered = 0;
@@ -667,6 +667,7 @@
                  EDGE_LAST - EDGE_FIRST + 1, edge_cut[0], edge_cut[1], edge_cut[2], edge_cut[3]);
         $display("bench: %0d responses closed by the abort word, %0d requests unanswered, %0d edges failed",
                  edge_closed, edge_unanswered, edge_failed);
+        out_ready_percent = 100;
     endtask
 
     // A symbol's readout is cut by the reset falling in each clk_dsp cycle
