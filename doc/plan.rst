@@ -44,10 +44,10 @@ pass-through bus crosses from north to south and shares nothing with the rest.
      - clk_dsp, fe_clk
      - dividers, divider alignment, scan clock bypass, reset synchronizers
 
-SRAMs, clock gates and synchronizers stand behind wrappers (``sram_256x256``,
-``sram_256x128``, ``clock_gate``, ``bit_sync``, ``reset_sync``,
-``async_fifo``). The divided clocks come from clock gates, so no clock mux is
-needed.
+SRAMs, clock gates, synchronizers and the reset bypass stand behind wrappers
+(``sram_256x256``, ``sram_256x128``, ``clock_gate``, ``bit_sync``,
+``reset_sync``, ``scan_mux``, ``async_fifo``). The divided clocks come from
+clock gates, so no clock mux is needed.
 
 Memories
 --------
@@ -319,7 +319,10 @@ Every register but the divider and reset-synchronizer registers is a scan
 flop. Sixteen chains, each within one clock domain and under 1,000 flops, are
 stitched by location after the first placement. ``scan_mode`` holds both
 divider gates open, so that clk_dsp clocks every related domain, and passes
-each reset port straight to its domain. Clock gates take ``scan_en`` as their test enable. The shift-mode constraints
+each reset port straight to its domain through a ``scan_mux`` of kit cells.
+With ``scan_mode`` at 0 the raw port then reaches only the synchronizer's first
+register, which a mux left to synthesis did not give. Clock gates take
+``scan_en`` as their test enable. The shift-mode constraints
 leave ``scan_en`` free, so that capture cycles, in which all three related
 domains run from clk_dsp with the dividers bypassed, are timed too. No chain
 ends on the first stage of a synchronizer.

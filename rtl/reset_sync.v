@@ -17,6 +17,13 @@ module reset_sync (
     end
 
     // SCAN BYPASS
-    assign reset = scan_mode ? ~reset_n : stage_2;
+    // Kit cells keep the raw port behind scan_mode. A mux left to synthesis had a
+    // consensus term that put the port into the functional reset cone.
+    scan_mux u_bypass (
+        .select     (scan_mode),
+        .functional (stage_2),
+        .test       (~reset_n),
+        .out        (reset)
+    );
 
 endmodule

@@ -70,12 +70,6 @@ reason = "in shift mode scan_mode passes each reset port straight to its domain,
 
 [[crossing]]
 scheme = "other"
-from = ["rst_dsp_n", "rst_fe_n"]
-modes = ["func"]
-reason = "synthesis builds the scan bypass of reset_sync as an OA222 with the consensus term (reset_n | stage_2), which keeps the raw port in the cone of the synchronized reset; with scan_mode at 0 the output equals stage_2"
-
-[[crossing]]
-scheme = "other"
 from = ["u_frontend.u_fifo.g_entry[*].word"]
 to = ["scan_out"]
 modes = ["func"]
