@@ -279,6 +279,11 @@ is met by clock arrival: the clk_est capture registers are clocked at, or up to
 ahead of the registers that drive them, because the macros need 50 ps of hold
 (55 ps derated).
 
+The kit's flops give only QN, so the read register holds the complement of the
+pair, and its QN drives the capture register's D directly.
+``make handoff-paths`` checks on the synthesized netlist and on the final
+database that no cell sits on any of these 81 nets.
+
 .. list-table:: Clock tree targets
    :header-rows: 1
 

@@ -143,7 +143,10 @@ module readout (
     // READ REGISTER, CLK_DSP
     // Loaded only in est_slot cycles, so it is stable across every clk_est
     // edge. The clk_est capture register below takes it with no logic between.
-    reg         pair_valid;
+    // The read register holds the complement of the pair, because the kit's
+    // flops have only QN: its QN then drives the capture register's D directly,
+    // where a true copy would put an inverter into the handoff.
+    reg         pair_valid;         // low while a pair is held
     reg [63:0]  pair_data;
     reg [15:0]  pair_tag;
 
@@ -153,9 +156,9 @@ module readout (
 
     always @(posedge clk_dsp) begin
         if (dsp_reset || est_reset_seen)
-            pair_valid <= 1'b0;
+            pair_valid <= 1'b1;
         else if (est_slot)
-            pair_valid <= fetched_valid;
+            pair_valid <= ~fetched_valid;
     end
 
     wire pair_clock;
@@ -168,9 +171,9 @@ module readout (
     );
 
     always @(posedge pair_clock) begin
-        pair_data <= {odd_word_data[32 * fetched_lane +: 32],
-                      even_word_data[32 * fetched_lane +: 32]};
-        pair_tag  <= fetched_tag;
+        pair_data <= ~{odd_word_data[32 * fetched_lane +: 32],
+                       even_word_data[32 * fetched_lane +: 32]};
+        pair_tag  <= ~fetched_tag;
     end
 
     // CAPTURE REGISTER, CLK_EST
@@ -179,9 +182,9 @@ module readout (
     reg [15:0]  capture_tag;
 
     always @(posedge clk_est) begin
-        capture_valid <= pair_valid;
-        capture_data  <= pair_data;
-        capture_tag   <= pair_tag;
+        capture_valid <= ~pair_valid;
+        capture_data  <= ~pair_data;
+        capture_tag   <= ~pair_tag;
     end
 
     // SKID BUFFER

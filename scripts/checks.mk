@@ -26,9 +26,10 @@ LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
-    utilization
+    utilization handoff-paths
 
-OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization
+OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
+    handoff-paths
 
 # ALL OWN CHECKS
 # Every check runs, so that one miss does not hide the others.
@@ -122,5 +123,25 @@ slvt-share: $(CHECKS)/check_floorplan.rpt
 utilization: $(CHECKS)/check_floorplan.rpt
 	@grep -E "^(PASS|FAIL|OPEN) +utilization " $< || { echo "no utilization in $<"; exit 1; }
 	@grep -qE "^PASS +utilization " $<
+
+# HANDOFF PATHS
+# Each readout capture register in clk_est takes its read register's output with no cell
+# between, in the synthesized netlist and in the final database. Both are read before the
+# verdict, and a report without its verdict line fails.
+HANDOFF_DB ?= $(FINAL_DB)
+
+handoff-paths: $(SYNTH_NETLIST) $(HANDOFF_DB)
+	@rm -rf $(CHECKS)/handoff_paths && mkdir -p $(CHECKS)/handoff_paths
+	@status=0; \
+	NETLIST=$(SYNTH_NETLIST) INPUT_DB= REPORT=$(CHECKS)/handoff_paths/synth.rpt \
+	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/synth.log) > /dev/null || status=1; \
+	INPUT_DB=$(HANDOFF_DB) REPORT=$(CHECKS)/handoff_paths/final.rpt \
+	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/final.log) > /dev/null || status=1; \
+	for netlist in synth final; do \
+	    grep -h "^FAIL" $(CHECKS)/handoff_paths/$$netlist.rpt 2>/dev/null | head -5; \
+	    grep -h "^handoff_paths" $(CHECKS)/handoff_paths/$$netlist.rpt 2>/dev/null \
+	        || { echo "no verdict for the $$netlist netlist"; tail -3 $(CHECKS)/handoff_paths/$$netlist.log; status=1; }; \
+	done; \
+	exit $$status
 
 endif
