@@ -166,9 +166,37 @@ Resets
 ------
 
 Each reset is asserted and released at a clock edge of its own domain, through a
-two-register synchronizer. A reset port must be held low for at least the length
-in the table. While a domain is in reset its synchronized reset register is
-high, and the other related domains read that register.
+two-register synchronizer and one more register. A reset port must be held low
+for at least the length in the table. While a domain is in reset its reset
+register is high, and the other related domains read that register.
+
+The valid and ready registers of the ports clear one edge before the logic
+behind them, so no word crosses a port at the edge where that logic clears, and
+they stay clear until it leaves reset. The edges are counted from K1, the first
+rising edge of the domain's clock at which the reset port is low. A fall within
+the setup time of K1 can move every edge one later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports and logic
+   * - K1, K2
+     - ports and logic run on
+   * - K3
+     - last edge at which a word can cross; ``pkt_in_ready``, ``pkt_out_valid``
+       and ``bur_valid`` clear here
+   * - K4
+     - the logic behind the ports clears, and the valid and ready outputs are
+       low from here on
+
+On release, with R1 the first edge at which the reset port is high, ports and
+logic stay in reset through R4 and run from R5 on.
+
+A request word taken at C3 (the clk_ctl K3) is counted by the request framing,
+so its packet is discarded through its ``last``. A response word taken at C3
+counts as sent. clk_dsp and fe_clk have no valid/ready port, and their logic
+clears at K4 too.
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +213,18 @@ high, and the other related domains read that register.
        with status ``ABORTED``. Twiddle tables keep their contents.
    * - ``rst_est_n``
      - 64 clk_dsp cycles
-     - ``bur_valid`` falls at the clk_est edge where the synchronized reset
-       asserts, the second or third clk_est edge after ``rst_est_n`` falls, and
-       the offered pair is lost. The probe estimator and timing estimator return to
+     - ``bur_valid`` falls at E3, the third clk_est edge that samples
+       ``rst_est_n`` low, and the offered pair is lost unless it is taken
+       there. The probe estimator and timing estimator return to
        idle: an armed probe ends, estimates, coefficients and offset become
        invalid. A waiting arm, update or coefficient read ends with
        ``ABORTED``. The readout in clk_dsp drops the rest of the symbol that it
        is sending, and pairs resume with the next symbol's first pair.
    * - ``rst_ctl_n``
      - 64 clk_dsp cycles
-     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at the clk_ctl edge where
-       the synchronized reset asserts, the second or third clk_ctl edge after
-       ``rst_ctl_n`` falls. Configuration registers return to their reset values, which
-       disable every channel from its next symbol boundary. An arm or update
+     - ``pkt_in_ready`` and ``pkt_out_valid`` fall at C3, the third clk_ctl
+       edge that samples ``rst_ctl_n`` low. Configuration registers return to
+       their reset values, which disable every channel from its next symbol boundary. An arm or update
        in progress is aborted in clk_est. A request packet that was open is
        discarded through its ``last``; a response that was open is closed with
        one abort word carrying ``pkt_out_last`` (see Packet framing).
@@ -212,7 +239,8 @@ low at the same time for at least the longer of their two minimum lengths.
 A full reset (all four resets low together for at least 64 clk_dsp cycles and
 16 fe_clk cycles) also clears the packet framing state, and is required once
 after power-up. ``pkt_in_ready`` stays low while clk_ctl or any other domain
-that a request needs is in reset, and for four clk_ctl cycles after it.
+that a request needs is in reset, and for four clk_ctl cycles after it. After
+``rst_ctl_n`` alone it is first high at R9.
 
 Subcarrier stream
 -----------------

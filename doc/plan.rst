@@ -302,20 +302,27 @@ Resets
 ------
 
 Each domain has its own reset port. A reset is asserted and released at a
-clock edge of its domain through a two-register ``reset_sync``, so neither edge
-reaches running logic or a port asynchronously. Logic behind it uses
-synchronous reset, since the kit's scan flops have none. Each domain's
-synchronized reset is a register that the related domains read, and ready
-outputs fall at the first clock edge of the reset.
+clock edge of its domain through ``reset_sync``, so neither edge reaches running
+logic or a port asynchronously. Two registers synchronize the port, and a third
+(``stage_3``) is the domain's reset register, which the logic and the related
+domains read. Logic behind it uses synchronous reset, since the kit's scan flops
+have none.
+
+The valid and ready registers of the clk_est and clk_ctl ports clear from the
+second register, one edge before the logic behind them, and stay clear until
+the third register releases that logic. No word then crosses a port at the edge where
+the request buffer, the response queue or the skid buffer clears. The word taken
+one edge earlier reaches the framing flags, which survive a reset of clk_ctl
+alone. The edges are listed in the interface document.
 
 The minimum lengths in the interface document follow from the slowest clock
 that a reset must clear. clk_ctl needs two cycles to synchronize, one for the
-other domains to read the reset state, and four more in which
-``pkt_in_ready`` stays low: seven clk_ctl cycles, or 28 clk_dsp cycles. We
-require 64 clk_dsp cycles for each of the three related resets, which also
-covers the readout and estimator pipelines. ``rst_fe_n`` needs two fe_clk
-cycles to synchronize and two clk_dsp cycles to reach the reader, and we
-require 16 fe_clk cycles.
+ports to close ahead of the logic, one for the other domains to read the reset
+state, and four more in which ``pkt_in_ready`` stays low: eight clk_ctl cycles,
+or 32 clk_dsp cycles. We require 64 clk_dsp cycles for each of the three related
+resets, which also covers the readout and estimator pipelines. ``rst_fe_n``
+needs three fe_clk cycles to reach its reset register and two clk_dsp cycles to
+reach the reader, and we require 16 fe_clk cycles.
 
 Scan
 ----

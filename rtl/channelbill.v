@@ -50,6 +50,8 @@ module channelbill #(
     wire est_reset;
     wire ctl_reset;
     wire fe_reset;
+    wire est_port_reset;      // clears the burst port one clk_est edge before est_reset
+    wire ctl_port_reset;      // clears the packet port one clk_ctl edge before ctl_reset
     wire dsp_reset_fe;        // dsp_reset seen in the fe_clk domain
     wire fe_reset_dsp;        // fe_reset seen in the clk_dsp domain
     wire all_reset_dsp;       // every reset asserted together, clk_dsp domain
@@ -70,6 +72,8 @@ module channelbill #(
         .est_reset     (est_reset),
         .ctl_reset     (ctl_reset),
         .fe_reset      (fe_reset),
+        .est_port_reset (est_port_reset),
+        .ctl_port_reset (ctl_port_reset),
         .dsp_reset_fe  (dsp_reset_fe),
         .fe_reset_dsp  (fe_reset_dsp),
         .all_reset_dsp (all_reset_dsp),
@@ -151,6 +155,7 @@ module channelbill #(
         .dsp_reset         (dsp_reset),
         .clk_est           (clk_est),
         .est_reset         (est_reset),
+        .est_port_reset    (est_port_reset),
         .scan_en           (scan_en),
         .cap_rd_en         (cap_rd_en),
         .cap_rd_chan       (cap_rd_chan),
@@ -254,6 +259,7 @@ module channelbill #(
     packet_port u_packet_port (
         .clk_ctl         (clk_ctl),
         .ctl_reset       (ctl_reset),
+        .ctl_port_reset  (ctl_port_reset),
         .all_reset_ctl   (all_reset_ctl),
         .dsp_reset       (dsp_reset),
         .est_reset       (est_reset),

@@ -14,6 +14,8 @@ module clock_control (
     output wire est_reset,
     output wire ctl_reset,
     output wire fe_reset,
+    output wire est_port_reset,
+    output wire ctl_port_reset,
     output wire dsp_reset_fe,
     output wire fe_reset_dsp,
     output reg  all_reset_dsp,
@@ -58,32 +60,38 @@ module clock_control (
     );
 
     // RESET SYNCHRONIZERS
+    // clk_est and clk_ctl have valid/ready ports, whose registers clear one
+    // edge before the logic behind them.
     reset_sync u_dsp_reset_sync (
-        .clk       (clk_dsp),
-        .reset_n   (rst_dsp_n),
-        .scan_mode (scan_mode),
-        .reset     (dsp_reset)
+        .clk        (clk_dsp),
+        .reset_n    (rst_dsp_n),
+        .scan_mode  (scan_mode),
+        .reset      (dsp_reset),
+        .port_reset ()
     );
 
-    reset_sync u_est_reset_sync (
-        .clk       (clk_est),
-        .reset_n   (rst_est_n),
-        .scan_mode (scan_mode),
-        .reset     (est_reset)
+    reset_sync #(.PORT_RESET(1)) u_est_reset_sync (
+        .clk        (clk_est),
+        .reset_n    (rst_est_n),
+        .scan_mode  (scan_mode),
+        .reset      (est_reset),
+        .port_reset (est_port_reset)
     );
 
-    reset_sync u_ctl_reset_sync (
-        .clk       (clk_ctl),
-        .reset_n   (rst_ctl_n),
-        .scan_mode (scan_mode),
-        .reset     (ctl_reset)
+    reset_sync #(.PORT_RESET(1)) u_ctl_reset_sync (
+        .clk        (clk_ctl),
+        .reset_n    (rst_ctl_n),
+        .scan_mode  (scan_mode),
+        .reset      (ctl_reset),
+        .port_reset (ctl_port_reset)
     );
 
     reset_sync u_fe_reset_sync (
-        .clk       (fe_clk),
-        .reset_n   (rst_fe_n),
-        .scan_mode (scan_mode),
-        .reset     (fe_reset)
+        .clk        (fe_clk),
+        .reset_n    (rst_fe_n),
+        .scan_mode  (scan_mode),
+        .reset      (fe_reset),
+        .port_reset ()
     );
 
     // RESET STATE ACROSS FE_CLK

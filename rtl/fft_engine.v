@@ -4,6 +4,7 @@ module fft_engine (
     input  wire          dsp_reset,
     input  wire          clk_est,
     input  wire          est_reset,
+    input  wire          est_port_reset,
     input  wire          scan_en,
 
     // CAPTURE BUFFERS
@@ -814,6 +815,7 @@ module fft_engine (
         .dsp_reset   (dsp_reset),
         .clk_est     (clk_est),
         .est_reset   (est_reset),
+        .est_port_reset (est_port_reset),
         .scan_en     (scan_en),
         .start       (result_written),
         .channel     (readout_chan),

@@ -2,6 +2,7 @@
 module packet_port (
     input  wire          clk_ctl,
     input  wire          ctl_reset,
+    input  wire          ctl_port_reset,   // one edge ahead of ctl_reset
     input  wire          all_reset_ctl,
     input  wire          dsp_reset,
     input  wire          est_reset,
@@ -61,6 +62,7 @@ module packet_port (
     request_queue u_request_queue (
         .clk_ctl       (clk_ctl),
         .ctl_reset     (ctl_reset),
+        .port_reset    (ctl_port_reset),
         .all_reset_ctl (all_reset_ctl),
         .dsp_reset     (dsp_reset),
         .est_reset     (est_reset),
@@ -166,6 +168,7 @@ module packet_port (
     response_queue u_response_queue (
         .clk_ctl       (clk_ctl),
         .ctl_reset     (ctl_reset),
+        .port_reset    (ctl_port_reset),
         .all_reset_ctl (all_reset_ctl),
         .push          (push),
         .push_data     (push_data),

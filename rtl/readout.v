@@ -4,6 +4,7 @@ module readout (
     input  wire         dsp_reset,
     input  wire         clk_est,
     input  wire         est_reset,
+    input  wire         est_port_reset, // one edge ahead of est_reset
     input  wire         scan_en,
 
     // SYMBOL FROM THE TRANSFORM, CLK_DSP
@@ -206,7 +207,6 @@ module readout (
             skid_read  <= 3'd0;
             skid_count <= 4'd0;
             room       <= 1'b0;
-            bur_valid  <= 1'b0;
         end else begin
             est_toggle <= !est_toggle;
             if (push)
@@ -215,9 +215,15 @@ module readout (
                 skid_read <= (skid_read == SKID_DEPTH - 1) ? 3'd0 : skid_read + 3'd1;
             skid_count <= skid_count_next;
             room       <= (skid_count_next <= SKID_DEPTH - IN_FLIGHT);
-            if (out_free)
-                bur_valid <= (skid_count != 4'd0);
         end
+    end
+
+    // bur_valid clears one clk_est edge before the skid buffer behind it.
+    always @(posedge clk_est) begin
+        if (est_port_reset)
+            bur_valid <= 1'b0;
+        else if (out_free)
+            bur_valid <= (skid_count != 4'd0);
     end
 
     wire [80*SKID_DEPTH-1:0] skid;

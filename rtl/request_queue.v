@@ -2,6 +2,7 @@
 module request_queue (
     input  wire        clk_ctl,
     input  wire        ctl_reset,
+    input  wire        port_reset,      // one edge ahead of ctl_reset
     input  wire        all_reset_ctl,
     input  wire        dsp_reset,
     input  wire        est_reset,
@@ -106,8 +107,11 @@ module request_queue (
     // Ready is a register, so a word may land one edge after it falls. Words
     // still to come are counted as buffered, in the port registers, or offered
     // now, and ready stays high only while two more fit.
+    // Ready clears one edge before the logic behind it, so no word is taken at
+    // the edge where the buffer clears. The last word, taken one edge earlier,
+    // is counted by the framing flags above.
     reg  [2:0] holdoff;
-    wire       domain_reset = ctl_reset | dsp_reset | est_reset;
+    wire       domain_reset = port_reset | dsp_reset | est_reset;
     wire [2:0] pending = {1'b0, count} + {2'b00, taken} + {2'b00, ready} - {2'b00, pop};
 
     // The clk_dsp and clk_est resets can end between clk_ctl edges, so they

@@ -2,6 +2,7 @@
 module response_queue (
     input  wire        clk_ctl,
     input  wire        ctl_reset,
+    input  wire        port_reset,      // one edge ahead of ctl_reset
     input  wire        all_reset_ctl,
 
     // EXECUTOR
@@ -47,7 +48,7 @@ module response_queue (
 
     wire sent   = out_valid & pkt_out_ready;
     wire load   = ~out_valid | pkt_out_ready;
-    wire unload = load & ~abort_due & queued & ~ctl_reset;
+    wire unload = load & ~abort_due & queued & ~port_reset;
 
     always @(posedge clk_ctl) begin
         if (ctl_reset) begin
@@ -64,9 +65,11 @@ module response_queue (
     end
 
     // Data falls to zero while nothing is offered, so the bus never shows a
-    // queue entry that was not written.
+    // queue entry that was not written. The register clears one edge before
+    // the queue, so a word taken at its last offer is still seen by the
+    // framing below.
     always @(posedge clk_ctl) begin
-        if (ctl_reset) begin
+        if (port_reset) begin
             out_valid <= 1'b0;
             out_data  <= 64'd0;
             out_last  <= 1'b0;

@@ -46,7 +46,7 @@ reason = "Gray pointers of the front-end FIFO, each bit into a two-flop bit_sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_control.u_dsp_reset_sync.stage_2", "u_clock_control.u_fe_reset_sync.stage_2"]
+from = ["u_clock_control.u_dsp_reset_sync.stage_3", "u_clock_control.u_fe_reset_sync.stage_3"]
 reason = "reset state of clk_dsp and fe_clk, each into a two-flop bit_sync of the other clock"
 
 [[crossing]]
