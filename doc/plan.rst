@@ -44,10 +44,10 @@ pass-through bus crosses from north to south and shares nothing with the rest.
      - clk_dsp, fe_clk
      - dividers, divider alignment, scan clock bypass, reset synchronizers
 
-SRAMs, clock gates and synchronizers stand behind wrappers (``sram_256x256``,
-``sram_256x128``, ``clock_gate``, ``bit_sync``, ``reset_sync``,
-``async_fifo``). The divided clocks come from clock gates, so no clock mux is
-needed.
+SRAMs, clock gates, synchronizers and the reset bypass stand behind wrappers
+(``sram_256x256``, ``sram_256x128``, ``clock_gate``, ``bit_sync``,
+``reset_sync``, ``scan_mux``, ``async_fifo``). The divided clocks come from
+clock gates, so no clock mux is needed.
 
 Memories
 --------
@@ -328,6 +328,11 @@ is met by clock arrival: the clk_est capture registers are clocked at, or up to
 ahead of the registers that drive them, because the macros need 50 ps of hold
 (55 ps derated).
 
+The kit's flops give only QN, so the read register holds the complement of the
+pair, and its QN drives the capture register's D directly.
+``make handoff-paths`` checks on the synthesized netlist and on the final
+database that no cell sits on any of these 81 nets.
+
 .. list-table:: Clock tree targets
    :header-rows: 1
 
@@ -346,20 +351,27 @@ Resets
 ------
 
 Each domain has its own reset port. A reset is asserted and released at a
-clock edge of its domain through a two-register ``reset_sync``, so neither edge
-reaches running logic or a port asynchronously. Logic behind it uses
-synchronous reset, since the kit's scan flops have none. Each domain's
-synchronized reset is a register that the related domains read, and ready
-outputs fall at the first clock edge of the reset.
+clock edge of its domain through ``reset_sync``, so neither edge reaches running
+logic or a port asynchronously. Two registers synchronize the port, and a third
+(``stage_3``) is the domain's reset register, which the logic and the related
+domains read. Logic behind it uses synchronous reset, since the kit's scan flops
+have none.
+
+The valid and ready registers of the clk_est and clk_ctl ports clear from the
+second register, one edge before the logic behind them, and stay clear until
+the third register releases that logic. No word then crosses a port at the edge where
+the request buffer, the response queue or the skid buffer clears. The word taken
+one edge earlier reaches the framing flags, which survive a reset of clk_ctl
+alone. The edges are listed in the interface document.
 
 The minimum lengths in the interface document follow from the slowest clock
 that a reset must clear. clk_ctl needs two cycles to synchronize, one for the
-other domains to read the reset state, and four more in which
-``pkt_in_ready`` stays low: seven clk_ctl cycles, or 28 clk_dsp cycles. We
-require 64 clk_dsp cycles for each of the three related resets, which also
-covers the readout and estimator pipelines. ``rst_fe_n`` needs two fe_clk
-cycles to synchronize and two clk_dsp cycles to reach the reader, and we
-require 16 fe_clk cycles.
+ports to close ahead of the logic, one for the other domains to read the reset
+state, and four more in which ``pkt_in_ready`` stays low: eight clk_ctl cycles,
+or 32 clk_dsp cycles. We require 64 clk_dsp cycles for each of the three related
+resets, which also covers the readout and estimator pipelines. ``rst_fe_n``
+needs three fe_clk cycles to reach its reset register and two clk_dsp cycles to
+reach the reader, and we require 16 fe_clk cycles.
 
 Scan
 ----
@@ -368,7 +380,9 @@ Every register but the divider and reset-synchronizer registers is a scan
 flop. Sixteen chains, each within one clock domain, are stitched by location
 after the first placement. ``scan_mode`` holds both divider gates open, so that
 clk_dsp clocks every related domain, and passes each reset port straight to its
-domain. Clock gates take ``scan_en`` as their test enable. The shift-mode
+domain through a ``scan_mux`` of kit cells. With ``scan_mode`` at 0 the raw
+port then reaches only the synchronizer's first register, which a mux left to
+synthesis did not give. Clock gates take ``scan_en`` as their test enable. The shift-mode
 constraints leave ``scan_en`` free, so that capture cycles, in which all three
 related domains run from clk_dsp with the dividers bypassed, are timed too. No
 chain ends on the first stage of a synchronizer.

@@ -4,6 +4,7 @@ module readout (
     input  wire         dsp_reset,
     input  wire         clk_est,
     input  wire         est_reset,
+    input  wire         est_port_reset, // one edge ahead of est_reset
     input  wire         scan_en,
 
     // SYMBOL FROM THE TRANSFORM, CLK_DSP
@@ -143,7 +144,10 @@ module readout (
     // READ REGISTER, CLK_DSP
     // Loaded only in est_slot cycles, so it is stable across every clk_est
     // edge. The clk_est capture register below takes it with no logic between.
-    reg         pair_valid;
+    // The read register holds the complement of the pair, because the kit's
+    // flops have only QN: its QN then drives the capture register's D directly,
+    // where a true copy would put an inverter into the handoff.
+    reg         pair_valid;         // low while a pair is held
     reg [63:0]  pair_data;
     reg [15:0]  pair_tag;
 
@@ -153,9 +157,9 @@ module readout (
 
     always @(posedge clk_dsp) begin
         if (dsp_reset || est_reset_seen)
-            pair_valid <= 1'b0;
+            pair_valid <= 1'b1;
         else if (est_slot)
-            pair_valid <= fetched_valid;
+            pair_valid <= ~fetched_valid;
     end
 
     wire pair_clock;
@@ -168,9 +172,9 @@ module readout (
     );
 
     always @(posedge pair_clock) begin
-        pair_data <= {odd_word_data[32 * fetched_lane +: 32],
-                      even_word_data[32 * fetched_lane +: 32]};
-        pair_tag  <= fetched_tag;
+        pair_data <= ~{odd_word_data[32 * fetched_lane +: 32],
+                       even_word_data[32 * fetched_lane +: 32]};
+        pair_tag  <= ~fetched_tag;
     end
 
     // CAPTURE REGISTER, CLK_EST
@@ -179,9 +183,9 @@ module readout (
     reg [15:0]  capture_tag;
 
     always @(posedge clk_est) begin
-        capture_valid <= pair_valid;
-        capture_data  <= pair_data;
-        capture_tag   <= pair_tag;
+        capture_valid <= ~pair_valid;
+        capture_data  <= ~pair_data;
+        capture_tag   <= ~pair_tag;
     end
 
     // SKID BUFFER
@@ -203,7 +207,6 @@ module readout (
             skid_read  <= 3'd0;
             skid_count <= 4'd0;
             room       <= 1'b0;
-            bur_valid  <= 1'b0;
         end else begin
             est_toggle <= !est_toggle;
             if (push)
@@ -212,9 +215,15 @@ module readout (
                 skid_read <= (skid_read == SKID_DEPTH - 1) ? 3'd0 : skid_read + 3'd1;
             skid_count <= skid_count_next;
             room       <= (skid_count_next <= SKID_DEPTH - IN_FLIGHT);
-            if (out_free)
-                bur_valid <= (skid_count != 4'd0);
         end
+    end
+
+    // bur_valid clears one clk_est edge before the skid buffer behind it.
+    always @(posedge clk_est) begin
+        if (est_port_reset)
+            bur_valid <= 1'b0;
+        else if (out_free)
+            bur_valid <= (skid_count != 4'd0);
     end
 
     wire [80*SKID_DEPTH-1:0] skid;

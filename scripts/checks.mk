@@ -26,10 +26,10 @@ LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
-    utilization scan-chains
+    utilization scan-chains handoff-paths divider-states
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
-    scan-chains
+    scan-chains handoff-paths divider-states
 
 # ALL OWN CHECKS
 # Every check runs, so that one miss does not hide the others.
@@ -129,5 +129,40 @@ scan-chains: $(CHECKS)/check_floorplan.rpt
 	@grep -E "^(PASS|FAIL) +scan_(stitching|chains) " $< || { echo "no scan chains in $<"; exit 1; }
 	@grep -qE "^(PASS|FAIL) +scan_chains " $< || { echo "no chain lengths in $<"; exit 1; }
 	@! grep -qE "^FAIL +scan_(stitching|chains) " $<
+
+# HANDOFF PATHS
+# Each readout capture register in clk_est takes its read register's output with no cell
+# between, in the synthesized netlist and in the final database. Both are read before the
+# verdict, and a report without its verdict line fails.
+HANDOFF_DB ?= $(FINAL_DB)
+
+handoff-paths: $(SYNTH_NETLIST) $(HANDOFF_DB)
+	@rm -rf $(CHECKS)/handoff_paths && mkdir -p $(CHECKS)/handoff_paths
+	@status=0; \
+	NETLIST=$(SYNTH_NETLIST) INPUT_DB= REPORT=$(CHECKS)/handoff_paths/synth.rpt \
+	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/synth.log) > /dev/null || status=1; \
+	INPUT_DB=$(HANDOFF_DB) REPORT=$(CHECKS)/handoff_paths/final.rpt \
+	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/final.log) > /dev/null || status=1; \
+	for netlist in synth final; do \
+	    grep -h "^FAIL" $(CHECKS)/handoff_paths/$$netlist.rpt 2>/dev/null | head -5; \
+	    grep -h "^handoff_paths" $(CHECKS)/handoff_paths/$$netlist.rpt 2>/dev/null \
+	        || { echo "no verdict for the $$netlist netlist"; tail -3 $(CHECKS)/handoff_paths/$$netlist.log; status=1; }; \
+	done; \
+	exit $$status
+
+
+# DIVIDER START STATES
+# The clock control alone starts from each divider register and gate latch state and must
+# take its phase from one div_sync pulse. The bench reaches inside the module by name, so it
+# runs here rather than among the bench's runs.
+DIVIDER_RTL := rtl/clock_control.v rtl/clock_gate.v rtl/reset_sync.v rtl/bit_sync.v rtl/scan_mux.v
+
+divider-states:
+	@rm -rf $(CHECKS)/divider && mkdir -p $(CHECKS)/divider
+	tclsh scripts/cell_models.tcl $(CELL_MODELS) $(CHECKS)/divider/cells.v
+	@printf '%s\n' $(CHECKS)/divider/cells.v $(DIVIDER_RTL) tb/divider_tb.sv > $(CHECKS)/divider/files.f
+	$(call SIMULATE,divider_tb,$(CHECKS)/divider/files.f,) > $(CHECKS)/divider/divider.log 2>&1 \
+	    || { grep -E "DIVIDER|rror" $(CHECKS)/divider/divider.log | head -5; exit 1; }
+	@grep -E "^DIVIDER PASS" $(CHECKS)/divider/divider.log || { tail -5 $(CHECKS)/divider/divider.log; exit 1; }
 
 endif

@@ -46,7 +46,7 @@ reason = "Gray pointers of the front-end FIFO, each bit into a two-flop bit_sync
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_control.u_dsp_reset_sync.stage_2", "u_clock_control.u_fe_reset_sync.stage_2"]
+from = ["u_clock_control.u_dsp_reset_sync.stage_3", "u_clock_control.u_fe_reset_sync.stage_3"]
 reason = "reset state of clk_dsp and fe_clk, each into a two-flop bit_sync of the other clock"
 
 [[crossing]]
@@ -67,12 +67,6 @@ scheme = "other"
 from = ["rst_dsp_n", "rst_est_n", "rst_ctl_n", "rst_fe_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode passes each reset port straight to its domain, and the tester holds it steady while the chains shift"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_dsp_n", "rst_fe_n"]
-modes = ["func"]
-reason = "synthesis builds the scan bypass of reset_sync as an OA222 with the consensus term (reset_n | stage_2), which keeps the raw port in the cone of the synchronized reset; with scan_mode at 0 the output equals stage_2"
 
 [[crossing]]
 scheme = "other"
