@@ -12,11 +12,30 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# The M5 offset puts a stripe pair within a micron of both ends of the short rows in
+# channels A and B, where clock tap buffers sit beside the macro pins.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+
+# TOP STRAPS UNDER THE BUMPS
+# Every bump row crosses two M8 straps of each net under its pads, VDD below the row and
+# VSS above it, and each net repeats every 25 um, so M7 carries current 12.5 um at most.
+# Each bump column gets four M9 straps of its net inside the pad. Straps stay at 1.8 um
+# (the deck allows 2) and 2.2 um apart, since pdngen drops closer straps of another call.
+foreach {net offsets} [list VDD [list [expr {$bump_row - 6}] [expr {$bump_row - 2}]] \
+    VSS [list [expr {$bump_row + 2 - $bump_pitch / 2}] [expr {$bump_row + 6 - $bump_pitch / 2}]]] {
+    foreach offset $offsets {
+        add_pdn_stripe -grid core -layer M8 -width 1.8 -pitch [expr {$bump_pitch / 2}] -offset $offset -nets $net
+    }
+}
+foreach {net column} [list VDD $bump_column_vdd VSS $bump_column_vss] {
+    foreach shift {-6 -2 2 6} {
+        add_pdn_stripe -grid core -layer M9 -width 1.8 -pitch $bump_pitch -offset [expr {$column + $shift}] -nets $net
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

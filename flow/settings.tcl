@@ -21,6 +21,14 @@ set halo_x 1.0
 set halo_y 0.27
 set tap_distance 25
 
+# POWER GRID
+# The chip's bumps stand on a 50 um pitch in both directions, each a 16 um pad. Both rails
+# share the bump rows (y = 25 um, then every 50 um), and their columns alternate 25 um apart.
+set bump_pitch 50.0
+set bump_row 25.0
+set bump_column_vss 12.0
+set bump_column_vdd 37.0
+
 # PINS
 set pin_layer_north_south M5
 set pin_layer_east_west M4
