@@ -436,9 +436,154 @@ window multipliers and the engine's four complex multipliers come next.
 Power
 -----
 
-M1 rails, an M5/M6 mesh, macro grids from the macros' M4 pins to M5, and M8/M9
-top straps. We assume the chip feeds each rail from bumps on a 50 um pitch over
-the block, each a 16 um pad on the M9 straps, and take those pads as the feed
-points for IR analysis. Signal routing stays on M1 to M7. IR drop is at most 3%
-per rail, with 2.5 mW per 256x256 and 1 mW per 256x128 macro at full rate.
+Power figures rest on the testbench's workload run (``+test=workload``), which
+the sign-off configuration names. Sign-off replays that run on the final
+netlist at the signed-off periods, with the extracted parasitics, and takes the
+activity of every pin from it. The activity is averaged over the whole run of
+257 us: reset, the four aligned channels streamed over 17,408 front-end beats
+(170 us), one update and one isolated symbol. Streaming fills two thirds of
+the run, so the figure is close to the sustained rate. No window is set,
+because the bench prints cycle counts and not times. The SRAMs add the limits'
+figures at full rate (2.5 mW per 256x256 and 1 mW per 256x128 macro) whatever
+the activity.
 
+.. list-table:: Power on the workload, typical corner (run r12)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - standard cells
+     - 25.1
+   * - SRAMs, Liberty power at the workload's activity
+     - 66.9
+   * - SRAMs, limits' figures at full rate
+     - 57.0
+   * - total
+     - 148.9
+
+Power grid
+----------
+
+Signal routing stays on M1 to M7, so M8 and M9 carry the supply alone. We
+assume the chip feeds each rail from bumps on a 50 um pitch over the block.
+Both rails share the bump rows (y = 25 um and every 50 um above), and their
+columns alternate 25 um apart (VSS at x = 12 um, VDD at x = 37 um, then every
+50 um), which gives 35 bumps per rail. Each bump is a 16 um pad on M9, and
+sign-off feeds a rail only at the points of its M9 straps under the pads.
+
+.. list-table:: Straps of one net
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Role
+   * - M9
+     - vertical
+     - four of 1.8 um, 4 um apart, under each bump column
+     - pad landing
+   * - M8
+     - horizontal
+     - two of 1.8 um, 4 um apart, every 25 um
+     - spreads each bump along its row
+   * - M7
+     - vertical
+     - 0.544 um every 25 um
+     - joins M8 to the mesh
+   * - M6
+     - horizontal
+     - 0.288 um every 5.4 um
+     - mesh
+   * - M5
+     - vertical
+     - 0.12 um every 5.4 um
+     - mesh, and the SRAMs' M4 bars
+   * - M2, M1
+     - horizontal
+     - 0.018 um rails on every row
+     - cells
+
+Every bump row crosses two M8 straps of each rail under its pads, VDD below the
+row centre and VSS above it, so each pad lands on its own net's M8 straps.
+The first grid put the M8 straps of VDD 12 um above the bump rows and those of
+VSS 13 um below them, with one 1.6 um M9 strap a column. Sign-off's solver
+joins an M9 strap only to the next M8 crossing above a pad, so each VSS bump
+fed its M8 strap over 37 um of M9 and each VDD bump over 12 um, which gave
+60 mV and 20 mV in series before any load (run r11). The grid now needs M9
+only under the pads. The deck allows M8 and M9 straps of at most 2 um, and
+pdngen drops a strap of another call that stands closer than about 2 um, so
+wide straps are built from 1.8 um straps 2.2 um apart.
+
+The M5 stripes start 1.2 um from the core edge, so a stripe pair stands within
+a micron of both ends of the short rows in channels A and B. Clock tap buffers
+sit there beside the macro pins, and with the former offset they were 4.8 um of
+rail from the nearest via stack.
+
+Sign-off uses the kit's resistances: 0.40 ohm a square on M7 to M9, 0.38 on
+M6, 0.46 on M5, 0.83 on M2 and 1.27 on M1, and per cut 6.3 ohm on V8, 8.2 on
+V6 and V7, 11.8 on V4 and V5 and 17.2 on V1 to V3. M8 and M9 are no better per
+square than M5, so only width and count lower their resistance.
+
+Each rail carries 148.9 mW / 0.7 V = 213 mA, 6.1 mA per bump on average. The
+budget below takes the drop of each level at that current, and leaves the rest
+of the 3% (21 mV) for activity above the workload's average.
+
+.. list-table:: Drop budget per rail
+   :header-rows: 1
+
+   * - Level
+     - Path and resistance
+     - Current
+     - Estimate (mV)
+     - Budget (mV)
+     - Budget from the pad (mV)
+     - r12 VDD, VSS (mV)
+   * - pad to M8
+     - 8 V8 arrays of 256 cuts under a pad, 3 mohm
+     - 6.1 mA a bump
+     - 0.1
+     - 0.5
+     - 0.5
+     - 1.7, 2.3
+   * - M8
+     - a strap pair, 0.11 ohm/um, fed every 50 um
+     - 3 mA each way from a bump
+     - 2.1, and 3.3 at the west edge
+     - 3.5
+     - 4.0
+     - 2.9, 3.1
+   * - M7 and V7
+     - 0.74 ohm/um, fed from both ends over 25 um
+     - 1.5 mA a segment
+     - 3.4
+     - 3.5
+     - 7.5
+     - 4.3, 4.0
+   * - M6 and V6
+     - 1.3 ohm/um, fed from both ends over 25 um
+     - 0.3 mA a segment
+     - 1.3
+     - 1.5
+     - 9.0
+     - 6.4, 5.7
+   * - M5 and V5
+     - 3.9 ohm/um over 5.4 um, 5.9 ohm a via pair
+     - 0.07 mA a segment
+     - 0.6
+     - 1.0
+     - 10.0
+     - 6.5, 5.9
+   * - via stacks and rails
+     - 20 ohm a V2 to V4 stack, 28 ohm/um of M1 and M2 rail
+     - up to 0.2 mA at a cluster of clock buffers
+     - 4
+     - 5.0
+     - 15.0 (2.1%)
+     - 10.6, 8.1
+
+The last column gives the largest drop on each level's layer in sign-off's
+solution (run r12), so it includes the levels above. On M9 it lies at the
+straps' north ends past the last M8 row, which carry no current and sit at
+that row's voltage, not under a pad. The rails' worst points are clock
+buffers on the die's south and north rows (10.6 mV on VDD, 8.1 mV on VSS),
+1.51% and 1.16% of the supply against 3%.
