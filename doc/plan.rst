@@ -441,11 +441,15 @@ the sign-off configuration names. Sign-off replays that run on the final
 netlist at the signed-off periods, with the extracted parasitics, and takes the
 activity of every pin from it. The activity is averaged over the whole run of
 257 us: reset, the four aligned channels streamed over 17,408 front-end beats
-(170 us), one update and one isolated symbol. Streaming fills two thirds of
-the run, so the figure is close to the sustained rate. No window is set,
-because the bench prints cycle counts and not times. The SRAMs add the limits'
-figures at full rate (2.5 mW per 256x256 and 1 mW per 256x128 macro) whatever
-the activity.
+(170 us), one update and one isolated symbol. No window is set, because the
+bench prints cycle counts and not times. The SRAMs add the limits' figures at
+full rate (2.5 mW per 256x256 and 1 mW per 256x128 macro) whatever the
+activity.
+
+Streaming fills two thirds of the run, so the average lies below the sustained
+rate. If the rest of the run drew nothing, the sustained rate would be 1.5
+times the activity-driven 92 mW, 195 mW in all, and the worst drop of run r12
+would scale to about 14 mV, still under the limit of 21 mV.
 
 .. list-table:: Power on the workload, typical corner (run r12)
    :header-rows: 1

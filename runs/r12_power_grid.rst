@@ -2,9 +2,11 @@ r12: power grid under the bumps
 ===============================
 
 Run r11 missed the static IR limit on both rails (3% of 0.7 V, 21 mV), and VSS
-dropped twice as much as VDD although both carry the same current. The drop
-was in series between the bumps and the mesh: no VSS point of the core came
-within 60 mV of the bumps and no VDD point within 20 mV.
+dropped twice as much as VDD although both carry the same current. No VSS
+point of the core came within 60 mV of the bumps and no VDD point within
+20 mV, so the drop was in series between the bumps and the mesh. A rerun of
+the r11 layout with ``--only ir`` gave the same figures, and its files are
+quoted below.
 
 Cause
 -----
@@ -35,12 +37,12 @@ y = 25 + 50k um. The M8 straps were not under them:
 
 A VDD bump is 12 um below its M8 strap, a VSS bump 13 um above one M8 strap
 and 37 um below the next. Sign-off's solver joins an M9 strap to the via array
-of an M8 crossing only from below: the strap's node just above each array has
-no link to the next one. In the current file of the VSS analysis::
+of an M8 crossing only from below, since the strap's node just above each array
+has no link to the next one. In the current file of the VSS analysis::
 
     M9,12.0000,12.3910,M9,12.5130,12.1710,6.650e-04     strap node into the M8 crossing at y = 12
     M9,12.0000,13.1910,M9,12.5130,12.6270,0.000e+00     last node joined to it
-    M9,12.0000,13.9910,M9,12.0000,14.7910,0.000e+00     first node of the next piece; 13.191 to 13.991 is missing
+    M9,12.0000,13.9910,M9,12.0000,14.7910,0.000e+00     first node of the next piece, no link from 13.191
     M9,12.0000,25.0000,M9,12.0000,25.9910,6.641e-03     the bump's whole current runs north
 
 So every bump fed only the M8 strap above it: 12 um of strap for VDD and
@@ -132,9 +134,11 @@ Fix
 
 Before the layout run, each change was judged by replaying sign-off's analysis
 on the r11 database with the grid rebuilt in it. Points on a single 1.6 um strap
-under the pad alone gave 5.3% and 11.7%. The new top straps gave 2.8% on VDD,
-with 13 mV of it between M4 and M1 at channel B, and the M5 offset 1.4%.
-Halving the M5 pitch instead gave 1.6%.
+under the pad alone gave 5.3% on VDD and 11.7% on VSS. The new top straps gave
+2.8% on VDD, with 13 mV of it between M4 and M1 at channel B, and the M5 offset
+brought VDD to 1.4%. Halving the M5 pitch instead gave 1.6%. VSS was not
+replayed with the new grid, since the rebuilt grid lost the vias of its bottom
+rail in that session, which the flow's own grid stage does not.
 
 Results
 -------
