@@ -17,3 +17,9 @@ r09_clock_trees,clock tree,func,27.3,0.0,14.9,,,16328,012891c
 r10_first_route,detailed route,func,37.4,0.0,11.1,36,0,16745,012891c
 r11_signoff,sign-off,func,49.9,0.0,9.9,78,0,16805,c3d8ffd
 r11_signoff,sign-off,shift,5298.6,0.0,6.9,78,0,16805,c3d8ffd
+r12_power_grid,sign-off (ir grid macros routing slack electrical),func,46.0,0.0,11.4,117,0,16319,f8cfeac
+r12_power_grid,sign-off (slack),shift,5256.1,0.0,11.4,117,0,16319,f8cfeac
+r15_handoff_views,final (hand-off views),func,40.0,0.0,11.7,79,0,16805,d3f8375
+r15_handoff_views,final (hand-off views),shift,5281.3,0.0,7.6,79,0,16805,d3f8375
+r16_coefficient_exponent,placement,func,43.0,0.0,17.7,,,,b777e8b
+r16_coefficient_exponent,placement,shift,5517.5,0.0,-1.6,,,,b777e8b
