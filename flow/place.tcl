@@ -28,6 +28,23 @@ foreach {band y0 y1 patterns} [list \
     puts "$band: $members cells fenced"
 }
 
+# HANDOFF NETS
+# Each readout read register drives its clk_est capture register with no cell between, as
+# the handoff into clk_est requires, so repair leaves these nets alone. Their hold comes
+# from the capture clock's advance in the clock tree stage. Timing-driven placement
+# keeps the buffers of its own repair, so the nets are marked before it.
+set handoff_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_fft_engine\\/u_readout\\/capture_*} [$inst getName]]} {
+        [[$inst findITerm D] getNet] setDoNotTouch 1
+        incr handoff_nets
+    }
+}
+if {$handoff_nets == 0} {
+    error "no readout capture register found"
+}
+puts "handoff nets: $handoff_nets kept from repair"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -virtual_cts -density $place_density
 

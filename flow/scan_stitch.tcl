@@ -163,6 +163,23 @@ proc port_net {block name} {
     return $net
 }
 
+# A flop's QN net may be a handoff net that repair must leave alone. Its mark comes off
+# for the moment that a scan input joins or leaves it.
+proc join_net {term net} {
+    set marked {}
+    foreach touched [list [$term getNet] $net] {
+        if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+            $touched setDoNotTouch 0
+            lappend marked $touched
+        }
+    }
+    $term disconnect
+    $term connect $net
+    foreach touched $marked {
+        $touched setDoNotTouch 1
+    }
+}
+
 set ties {}
 set order [open [file join [file dirname $::env(OUTPUT)] scan_chains.txt] w]
 set index 0
@@ -171,9 +188,7 @@ foreach chain $chains {
     set previous [port_net $block "scan_in\[$index\]"]
     set position 0
     foreach inst $members {
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
+        join_net [$inst findITerm SI] $previous
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
@@ -194,9 +209,7 @@ foreach chain $chains {
     set driver_master [[$driver_inst getMaster] getName]
     if {[string match TIELO* $driver_master]} {
         lappend ties $driver_inst
-        set bterm [$block findBTerm "scan_out\[$index\]"]
-        $bterm disconnect
-        $bterm connect $previous
+        join_net [$block findBTerm "scan_out\[$index\]"] $previous
     } elseif {[string match BUF* $driver_master]} {
         set buffer_input [$driver_inst findITerm A]
         set tie [[$buffer_input getNet] getFirstOutput]
@@ -204,8 +217,7 @@ foreach chain $chains {
             error "scan_out\[$index\] is not tied low"
         }
         lappend ties [$tie getInst]
-        $buffer_input disconnect
-        $buffer_input connect $previous
+        join_net $buffer_input $previous
     } else {
         error "scan_out\[$index\] is driven by $driver_master"
     }
