@@ -273,13 +273,14 @@ $(BUILD)/place/$(TOP).png: $(STAMPS)/picture
 	    $(call DRAW,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
 	$(call SHRINK,$(BUILD)/place/full.png,$@,742) >> $(BUILD)/place/picture.log 2>&1
 
-# The routed layout, drawn the same way from the final DEF.
+# The routed layout, drawn from the final DEF as macros, cell density and the M9 straps, so
+# that the three can be told apart at the README's size.
 picture-final: $(BUILD)/final/$(TOP).png
 
-$(BUILD)/final/$(TOP).png: $(FINAL_DB) flow/picture.tcl flow/shrink_picture.py
-	DEF=$(BUILD)/final/$(TOP).def IMAGE=$(abspath $(BUILD)/final/full.png) \
-	    $(call DRAW,flow/picture.tcl) > $(BUILD)/final/picture.log 2>&1
-	$(call SHRINK,$(BUILD)/final/full.png,$@,742) >> $(BUILD)/final/picture.log 2>&1
+$(BUILD)/final/$(TOP).png: $(FINAL_DB) flow/layout_picture.py
+	klayout -zz -rd def_file=$(BUILD)/final/$(TOP).def -rd lef_files="$(CELL_LEFS)" -rd output=$@ \
+	    -rd width=600 -r flow/layout_picture.py > $(BUILD)/final/picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/final/picture.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equivalence \
