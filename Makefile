@@ -170,7 +170,7 @@ include scripts/handoff.mk
 # within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(BUILD)/final/$(TOP).png
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
