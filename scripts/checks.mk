@@ -8,10 +8,10 @@ include tools/own_checks.mk
 CHECKS := build/checks
 
 # INPUTS
-# The measurements read the database with clock trees, the scan shift the first database
-# with stitched chains, whose chain file lies beside it.
+# The measurements read the database with clock trees, the scan shift the database whose
+# chains were last stitched, by clock leaf after the trees, with its chain file beside it.
 CHECK_DB ?= $(BUILD)/cts/$(TOP).odb
-SCAN_DB ?= $(PLACE_DB)
+SCAN_DB ?= $(BUILD)/cts/$(TOP).odb
 SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
 START_DEF ?= $(BUILD)/floorplan/$(TOP).def
 SPEF_FILE ?=
@@ -26,7 +26,7 @@ LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
-    utilization
+    utilization hold-classes
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization
 
@@ -107,6 +107,24 @@ crossing-arrivals: $(CHECK_DB)
 	tclsh scripts/crossing_report.tcl $(CHECKS)/crossing_arrivals_ss.txt \
 	    $(CHECKS)/crossing_arrivals_ff.txt $(CHECKS)/crossing_arrivals.rpt || status=1; \
 	exit $$status
+
+# HOLD CELLS BY CLASS
+# Every hold cell is classed by the endpoint it serves, and timed in each mode at both
+# corners for the margin its chain gives. The report counts the cells by class and by the
+# mode and corner that needs them most.
+HOLD_TIMING = LIB_FILES="$(LIB_FILES_$(2))" INPUT_DB=$(CHECK_DB) SDC_FILE=constraints/$(1).sdc \
+    CORNER=$(2) REPORT=$(CHECKS)/hold_classes/$(1)_$(2).txt \
+    $(call ROUTE,scripts/hold_classes.tcl,$(CHECKS)/hold_classes/$(1)_$(2).log) > /dev/null
+
+hold-classes: $(CHECK_DB)
+	@rm -rf $(CHECKS)/hold_classes && mkdir -p $(CHECKS)/hold_classes
+	@$(call HOLD_TIMING,func,ss)
+	@$(call HOLD_TIMING,func,ff)
+	@$(call HOLD_TIMING,shift,ss)
+	@$(call HOLD_TIMING,shift,ff)
+	@tclsh scripts/hold_report.tcl $(foreach mode,func shift,$(foreach corner,ss ff, \
+	    $(CHECKS)/hold_classes/$(mode)_$(corner).txt)) $(CHECKS)/hold_classes.rpt
+	@cat $(CHECKS)/hold_classes.rpt
 
 # SLVT SHARE AND STARTING UTILIZATION
 # Both come from the placed-design check, run on the database with clock trees.

@@ -6,11 +6,8 @@ source [file join [file dirname [info script]] parasitics.tcl]
 set insertion_limits {clk_dsp 350 clk_est 420 clk_ctl 420}
 set skew_limit 80
 
-# The divider registers are the sources of the divided clocks and sit at the root of
-# clk_dsp, so they are left out of the skew and insertion figures.
-set divider_registers {u_clock_control/phase* u_clock_control/est_div* u_clock_control/ctl_div*}
-
 # REGISTER CLOCK ARRIVALS
+# Every register counts, the divider registers too. Clock gates are no registers here.
 # Arrivals are taken at the late derate at every pin, so the derate adds nothing to skew.
 # The divided clocks rise with clk_dsp at time 0, so each arrival is the insertion delay
 # from the clk_dsp port.
@@ -23,15 +20,6 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [plain_name [$inst getName]]
-    set divider 0
-    foreach pattern $divider_registers {
-        if {[string match $pattern $name]} {
-            set divider 1
-        }
-    }
-    if {$divider} {
-        continue
-    }
     set domain [clock_domain [$inst findITerm CLK] $sources]
     set arrival ""
     catch {set arrival [get_property [get_pins $name/CLK] arrival_max_rise]}
