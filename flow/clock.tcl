@@ -53,6 +53,12 @@ proc is_register {master} {
           && [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]}
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart from
 # the registers that drive them. Their clock pins leave the tree here and are hung on the
@@ -70,455 +76,20 @@ foreach inst [$block getInsts] {
 puts "clock tree: [dict size $macro_clocks] macro clock pins set aside"
 
 # CLOCK TREES
-set trunk_buffer $clock_trunk_buffer
-set upper_buffer $clock_branch_buffer
-set middle_buffer $clock_middle_buffer
-set leaf_buffer $clock_leaf_buffer
-set gate_cell $clock_gate_cell
-set delay_buffer $clock_delay_buffer
-set move_limit $clock_moves
-set upper_branch_size $clock_branch_size
-set upper_span 1e9
-set leaf_size $clock_leaf_size
-set branch_size $clock_branch_size
-set leaf_span $clock_leaf_span
-set snap_distance 5.0
-set gate_direct $clock_gate_direct
-set gate_span $clock_gate_span
-set middle_span $clock_middle_span
-set gate_top_size $clock_gate_direct
-set upper_nets {}
-set upper_nets_raw {}
-
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Groups of at most size points {x y item}, split at the median of the wider side.
-proc bisect {points size {span 1e9}} {
-    if {[llength $points] <= 1} {
-        return [list $points]
-    }
-    set xs [lmap p $points {lindex $p 0}]
-    set ys [lmap p $points {lindex $p 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $size && $width + $height <= $span} {
-        return [list $points]
-    }
-    set index [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -real -index $index $points]
-    if {[llength $points] <= $size} {
-        set half [expr {[llength $points] / 2}]
-        return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] [bisect [lrange $sorted $half end] $size $span]]
-    }
-    # halves as even as a count of whole groups allows
-    set groups [expr {int(ceil(double([llength $points]) / $size))}]
-    set half [expr {int(ceil($groups / 2.0)) * [llength $points] / $groups}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] [bisect [lrange $sorted $half end] $size $span]
-}
-
-set buffer_count 0
-# A buffer at the centre of the given input pins, which move to its output.
-proc drive {iterms cell prefix input_net} {
-    global buffer_count
-    set block [ord::get_db_block]
-    set sx 0.0; set sy 0.0
-    foreach iterm $iterms {
-        lassign [centre_of [$iterm getInst]] x y
-        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
-    }
-    set x [expr {$sx / [llength $iterms]}]
-    set y [expr {$sy / [llength $iterms]}]
-    set best 1e9
-    foreach iterm $iterms {
-        lassign [centre_of [$iterm getInst]] mx my
-        set d [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$d < $best} { set best $d; set bx $mx; set by $my }
-    }
-    if {$best > $::snap_distance} { set x $bx; set y $by }
-    set name ${prefix}_$buffer_count
-    incr buffer_count
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    if {$cell ne $::leaf_buffer} { lappend ::upper_nets $name }
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$inst findITerm Y] connect $net
-    [$inst findITerm A] connect $input_net
-    $inst setLocation [ord::microns_to_dbu [expr {$x - 0.5}]] [ord::microns_to_dbu [expr {$y - 0.1}]]
-    $inst setPlacementStatus PLACED
-    return [$inst findITerm A]
-}
-
-proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
-
-# The tree below a net: registers in leaf clusters, gates with their own leaves beside the
-# middle buffers, and branch levels up to few enough for the driver. Returns the level
-# count below the net.
-proc move_to_loads {inst iterms} {
-    set sx 0.0; set sy 0.0
-    foreach iterm $iterms { lassign [centre_of [$iterm getInst]] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
-    set x [expr {$sx / [llength $iterms]}]; set y [expr {$sy / [llength $iterms]}]
-    set best 1e9
-    foreach iterm $iterms {
-        lassign [centre_of [$iterm getInst]] mx my
-        set d [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$d < $best} { set best $d; set bx $mx; set by $my }
-    }
-    if {$best > $::snap_distance} { set x $bx; set y $by }
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-}
-proc move_to_sinks {inst} {
-    set net [[$inst findITerm GCLK] getNet]
-    set sx 0.0; set sy 0.0; set n 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [centre_of [$iterm getInst]] x y
-        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
-    }
-    set x [expr {$sx / $n}]; set y [expr {$sy / $n}]
-    set best 1e9
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [centre_of [$iterm getInst]] mx my
-        set d [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$d < $best} { set best $d; set bx $mx; set by $my }
-    }
-    $inst setLocation [ord::microns_to_dbu $bx] [ord::microns_to_dbu $by]
-    $inst setPlacementStatus PLACED
-}
-
-# The tree below a net: registers in leaf clusters, and each gate with its own tree beside
-# the buffers that have as many levels below them. Returns the level count below the net.
-proc build_tree {net prefix top_size} {
-    global leaf_size branch_size leaf_buffer middle_buffer upper_buffer gate_cell
-    set registers {}
-    set gates {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[is_gate $inst]} { lappend gates $iterm } else { lappend registers [list {*}[centre_of $inst] $iterm] }
-    }
-    set gate_nodes {}
-    set deepest 0
-    foreach iterm $gates {
-        set inst [$iterm getInst]
-        $inst swapMaster [[ord::get_db] findMaster $gate_cell]
-        move_to_sinks $inst
-        set gated_net [[$inst findITerm GCLK] getNet]
-        set below [build_tree $gated_net ${prefix}_gated $::gate_top_size]
-        set tops {}
-        foreach top [$gated_net getITerms] { if {[$top isInputSignal]} { lappend tops $top } }
-        set points [lmap top $tops {centre_of [$top getInst]}]
-        set xs [lmap p $points {lindex $p 0}]; set ys [lmap p $points {lindex $p 1}]
-        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $tops] > $::gate_direct || $spread > $::gate_span} {
-            set a [drive $tops $upper_buffer ${prefix}_gate_driver $gated_net]
-            $inst setLocation {*}[[$a getInst] getLocation]
-            incr below
-        } else {
-            move_to_loads $inst $tops
-        }
-        lappend ::upper_nets_raw [$gated_net getName]
-        dict lappend gate_nodes [expr {$below + 1}] [list {*}[centre_of $inst] $iterm]
-        set deepest [expr {max($deepest, $below + 1)}]
-    }
-    set nodes {}
-    foreach group [bisect $registers $leaf_size $::leaf_span] {
-        set a [drive [lmap p $group {lindex $p 2}] $leaf_buffer ${prefix}_leaf $net]
-        lappend nodes [list {*}[centre_of [$a getInst]] $a]
-    }
-    set levels 1
-    while {1} {
-        if {[dict exists $gate_nodes $levels]} {
-            lappend nodes {*}[dict get $gate_nodes $levels]
-        }
-        if {[llength $nodes] <= $top_size && $levels >= $deepest} {
-            break
-        }
-        set next {}
-        set cell [expr {$levels == 1 ? $middle_buffer : $upper_buffer}]
-        foreach group [bisect $nodes [expr {$levels <= 2 ? $branch_size : $::upper_branch_size}] [expr {$levels == 1 ? $::middle_span : $::upper_span}]] {
-            set a [drive [lmap p $group {lindex $p 2}] $cell ${prefix}_branch $net]
-            lappend next [list {*}[centre_of [$a getInst]] $a]
-        }
-        if {[llength $next] >= [llength $nodes]} {
-            error "clock tree: no grouping at level $levels below [$net getName]"
-        }
-        set nodes $next
-        incr levels
-    }
-    return $levels
-}
-
-# Extra levels as a chain of buffers from the driver toward the centre of its loads.
-proc add_levels {net prefix count} {
-    if {!$count} return
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set iterms {}
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend iterms $iterm } }
-    set sx 0; set sy 0
-    foreach iterm $iterms { lassign [[$iterm getInst] getLocation] x y; incr sx $x; incr sy $y }
-    set load_x [expr {$sx / [llength $iterms]}]
-    set load_y [expr {$sy / [llength $iterms]}]
-    for {set i 0} {$i < $count} {incr i} {
-        set iterms {}
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend iterms $iterm } }
-        set a [drive $iterms $::upper_buffer ${prefix}_pad $net]
-        set share [expr {double($count - $i) / ($count + 1)}]
-        [$a getInst] setLocation [expr {int($driver_x + ($load_x - $driver_x) * $share)}] \
-            [expr {int($driver_y + ($load_y - $driver_y) * $share)}]
-    }
-}
-
-proc build_all {} {
-    global clock_centre trunk_buffer upper_buffer gate_cell
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    # trunk
-    set port_net [[$block findBTerm clk_dsp] getNet]
-    set dividers {}
-    foreach name {u_clock_control/u_est_gate/u_icg u_clock_control/u_ctl_gate/u_icg} {
-        set inst [$block findInst [string map {/ \\/} $name]]
-        if {$inst eq "NULL"} { set inst [$block findInst $name] }
-        lappend dividers $inst
-    }
-    set sinks {}
-    foreach iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
-    set trunk_0 [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_trunk_buffer_0]
-    set trunk_end [odb::dbNet_create $block clock_trunk_end]
-    set root_net [odb::dbNet_create $block clock_dsp_root]
-    set root [odb::dbInst_create $block [$db findMaster $upper_buffer] clock_dsp_root_buffer]
-    [$trunk_0 findITerm A] connect $port_net
-    [$trunk_0 findITerm Y] connect $trunk_end
-    [$root findITerm A] connect $trunk_end
-    [$root findITerm Y] connect $root_net
-    set pin [[$block findBTerm clk_dsp] getBBox]
-    $trunk_0 setLocation [$pin xMin] [ord::microns_to_dbu 0.3]
-    lassign $clock_centre cx cy
-    $root setLocation [ord::microns_to_dbu [expr {$cx + 1}]] [ord::microns_to_dbu [expr {$cy + 0.3}]]
-    foreach inst [list $trunk_0 $root] { $inst setPlacementStatus PLACED }
-    foreach iterm $sinks {
-        $iterm disconnect
-        if {[$iterm getInst] in $dividers} { $iterm connect $trunk_end } else { $iterm connect $root_net }
-    }
-    set x 0
-    foreach inst $dividers {
-        $inst swapMaster [$db findMaster $gate_cell]
-        $inst setLocation [ord::microns_to_dbu [expr {$cx + 3 + $x}]] [ord::microns_to_dbu $cy]
-        $inst setPlacementStatus PLACED
-        set x [expr {$x + 2}]
-    }
-    # trees
-    # the root's loads split by x into as many parts as there are root buffers
-    set parts $::clock_roots
-    set points {}
-    foreach iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { lappend points [list {*}[centre_of [$iterm getInst]] $iterm] } }
-    set points [lsort -real -index 0 $points]
-    set root_nets [list $root_net]
-    for {set part 1} {$part < $parts} {incr part} {
-        set extra [odb::dbInst_create $block [$db findMaster $upper_buffer] clock_dsp_root_buffer_$part]
-        set extra_net [odb::dbNet_create $block clock_dsp_root_$part]
-        [$extra findITerm A] connect $trunk_end
-        [$extra findITerm Y] connect $extra_net
-        $extra setLocation [ord::microns_to_dbu [expr {$cx + 1}]] [ord::microns_to_dbu [expr {$cy + 0.3 + 0.27 * $part}]]
-        $extra setPlacementStatus PLACED
-        lappend root_nets $extra_net
-        lappend ::upper_nets_raw clock_dsp_root_$part
-    }
-    set total [llength $points]
-    for {set part 0} {$part < $parts} {incr part} {
-        foreach point [lrange $points [expr {$part * $total / $parts}] [expr {($part + 1) * $total / $parts - 1}]] {
-            set iterm [lindex $point 2]
-            $iterm disconnect
-            $iterm connect [lindex $root_nets $part]
-        }
-    }
-    set levels(dsp) 0
-    foreach net $root_nets {
-        set levels(dsp,$net) [build_tree $net clock_dsp 4]
-        set levels(dsp) [expr {max($levels(dsp), $levels(dsp,$net))}]
-    }
-    set levels(est) [build_tree [[[lindex $dividers 0] findITerm GCLK] getNet] clock_est 4]
-    set levels(ctl) [build_tree [[[lindex $dividers 1] findITerm GCLK] getNet] clock_ctl 4]
-    set most [tcl::mathfunc::max $levels(dsp) $levels(est) $levels(ctl)]
-    puts "clock tree: levels below the trunk end, clk_dsp $levels(dsp), clk_est $levels(est), clk_ctl $levels(ctl)"
-    foreach net $root_nets { add_levels $net clock_dsp [expr {$most - $levels(dsp,$net)}] }
-    add_levels [[[lindex $dividers 0] findITerm GCLK] getNet] clock_est [expr {$most - $levels(est)}]
-    add_levels [[[lindex $dividers 1] findITerm GCLK] getNet] clock_ctl [expr {$most - $levels(ctl)}]
-    # fe_clk
-    set fe_net [[$block findBTerm fe_clk] getNet]
-    set fe_root [odb::dbInst_create $block [$db findMaster $trunk_buffer] clock_fe_root_buffer]
-    set fe_root_net [odb::dbNet_create $block clock_fe_root]
-    set sinks {}
-    foreach iterm [$fe_net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
-    foreach iterm $sinks { $iterm disconnect; $iterm connect $fe_root_net }
-    [$fe_root findITerm A] connect $fe_net
-    [$fe_root findITerm Y] connect $fe_root_net
-    set pin [[$block findBTerm fe_clk] getBBox]
-    $fe_root setLocation [ord::microns_to_dbu 0.5] [$pin yMin]
-    $fe_root setPlacementStatus PLACED
-    set levels(fe) [build_tree $fe_root_net clock_fe 4]
-    puts "clock tree: fe_clk $levels(fe) levels, [set ::buffer_count] buffers"
-    create_ndr -name clock_double -width *2 -spacing *2
-    apply_rules
-
-    detailed_placement
-}
-
-# LEAF BALANCE
-# Leaves whose output comes later than the aim take their input from one level higher, and
-# leaves that come early take delay buffers in front, until every leaf of the related
-# clocks lies within the window below the aim.
-proc output_arrival {inst} {
-    get_property [get_pins [$inst getName]/Y] arrival_max_rise
-}
-proc balance_leaves {aim window rounds {pattern {^clock_(dsp|est|ctl)_.*leaf_\d+$}} {cell ""}} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::delay_buffer]
-    set leaves {}
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [$inst getName]] && ($cell eq "" || [[$inst getMaster] getName] eq $cell)} { lappend leaves $inst }
-    }
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        set moved 0
-        set padded 0
-        foreach leaf $leaves {
-            set arrival [output_arrival $leaf]
-            if {$arrival > $aim && ![info exists ::moved_once($leaf)]} {
-                set input [$leaf findITerm A]
-                set parent [[$input getNet] getFirstOutput]
-                if {$parent eq "NULL"} continue
-                set parent_inst [$parent getInst]
-                if {![string match clock_* [$parent_inst getName]] || [[$parent_inst getMaster] getName] eq $::delay_buffer} continue
-                set above [[$parent_inst findITerm A] getNet]
-                if {[string match {clock_trunk*} [$above getName]]} continue
-                if {[incr ::added([$above getName])] > $::move_limit} continue
-                set ::moved_once($leaf) 1
-                $input disconnect
-                $input connect $above
-                incr moved
-            } elseif {$arrival < $aim - $window} {
-                set input [$leaf findITerm A]
-                set net [$input getNet]
-                set name [$leaf getName]_delay_$round
-                set pad [odb::dbInst_create $block $master $name]
-                set pad_net [odb::dbNet_create $block ${name}_net]
-                $input disconnect
-                $input connect $pad_net
-                [$pad findITerm Y] connect $pad_net
-                [$pad findITerm A] connect $net
-                $pad setLocation {*}[$leaf getLocation]
-                $pad setPlacementStatus PLACED
-                incr padded
-            }
-        }
-        puts "clock balance round $round: $moved leaves moved up, $padded delay buffers"
-        detailed_placement
-    }
-}
-
-# LOAD SPLIT
-# A branch buffer with a slow edge shares its loads with a copy beside it.
-proc split_slow {limit rounds} {
-    set block [ord::get_db_block]
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        set split 0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![regexp {^clock_(dsp|est|ctl|fe)_.*(branch|driver|pad|root)} $name]} continue
-            if {[get_property [get_pins $name/Y] slew_max] <= $limit} continue
-            set net [[$inst findITerm Y] getNet]
-            set points {}
-            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend points [list {*}[centre_of [$iterm getInst]] $iterm] } }
-            if {[llength $points] < 2} continue
-            set halves [bisect $points [expr {([llength $points] + 1) / 2}]]
-            set a [drive [lmap p [lindex $halves 1] {lindex $p 2}] [[$inst getMaster] getName] ${name}_split [[$inst findITerm A] getNet]]
-            if {[$net getNonDefaultRule] ne "NULL"} { lappend ::upper_nets_raw [[[[$a getInst] findITerm Y] getNet] getName] }
-            incr split
-        }
-        puts "clock split round $round: $split buffers shared their loads"
-        if {!$split} break
-    }
-}
-
-proc apply_rules {} {
-    foreach net [lsort -unique [concat $::upper_nets_raw clock_trunk_end clock_dsp_root clock_fe_root [lmap n $::upper_nets {string cat $n _net}]]] {
-        if {[get_nets -quiet $net] eq ""} continue
-        assign_ndr -ndr clock_double -net $net
-        set_net_routing -layers M6-M7 [get_nets $net]
-    }
-}
-
-# GATE BALANCE
-# A bank gate whose leaves come later than the aim takes its clock from one level higher.
-proc gate_latest {inst} {
-    set latest 0
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[string match clock_* [$load getName]]} {
-                lappend nets [[$load findITerm Y] getNet]
-            } else {
-                set latest [expr {max($latest, [get_property [get_pins [plain_name [$load getName]]/[[$iterm getMTerm] getName]] arrival_max_rise])}]
-            }
-        }
-    }
-    return $latest
-}
-proc balance_gates {aim} {
-    set block [ord::get_db_block]
-    estimate_parasitics -placement
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![is_gate $inst] || [string match u_clock_control* [$inst getName]]} continue
-        if {[gate_latest $inst] <= $aim} continue
-        set input [$inst findITerm CLK]
-        set parent [[$input getNet] getFirstOutput]
-        if {$parent eq "NULL" || ![string match clock_* [[$parent getInst] getName]]} continue
-        set above [[[$parent getInst] findITerm A] getNet]
-        if {[string match {clock_trunk*} [$above getName]]} continue
-        $input disconnect
-        $input connect $above
-        incr moved
-    }
-    puts "clock balance: $moved gates moved up"
-}
-
-build_all
-set_propagated_clock [all_clocks]
-split_slow $clock_split_slew 3
-apply_rules
-balance_gates $clock_aim
-balance_leaves $clock_middle_aim 1000 1 {^clock_(dsp|est|ctl)_branch_\d+$} $middle_buffer
-balance_leaves $clock_aim $clock_window 3
-
-# The tree's cells keep their places through the repairs that follow.
-foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]] || [is_gate $inst]} {
-        $inst setPlacementStatus FIRM
-    }
-}
+# One build from the clk_dsp port. The divided clocks leave their clock gates on the
+# clk_dsp tree, and the builder balances the gated branches against the root's own, so all
+# three trees end at one insertion delay.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
 
 # SCAN CHAINS BY LEAF
 # Each chain is stitched again in the order of its flops' clock leaves, so that most
 # neighbours on a chain share a leaf buffer and their shift path sees no skew. Leaves are
 # visited nearest first from the chain's first flop, and so are the flops of a leaf. The
-# last flop stays last, since its output reaches scan_out through logic that it shares
-# with the function. A synchronizer's first stage stays right before its second. Every
+# first and last flops keep their places, so the scan ports see the paths they had, and
+# the last flop's output reaches scan_out through logic that it shares with the function. A synchronizer's first stage stays right before its second. Every
 # chain keeps its flops, domain and ports.
 set chain_file [file join [file dirname $::env(INPUT_DB)] scan_chains.txt]
 set channel [open $chain_file]
@@ -572,7 +143,9 @@ dict for {index names} $chains {
         if {[string match *_sync/stage_1* [plain_name [$flop getName]]]} {
             lappend unit [lindex $flops [incr position]]
         }
-        if {$position == [llength $flops] - 1} {
+        if {$position == [llength $unit] - 1} {
+            set first_unit $unit
+        } elseif {$position == [llength $flops] - 1} {
             set last_unit $unit
         } else {
             dict lappend leaves [leaf_of [lindex $unit end]] [list [centre_of [lindex $unit 0]] $unit]
@@ -583,8 +156,8 @@ dict for {index names} $chains {
         lappend groups [list [centre_of [[[$block findNet $leaf] getFirstOutput] getInst]] $members]
     }
     unset leaves
-    set location [centre_of [lindex $flops 0]]
-    set ordered {}
+    set location [centre_of [lindex $first_unit end]]
+    set ordered $first_unit
     while {[llength $groups]} {
         set members [lindex [take_nearest groups $location] 1]
         while {[llength $members]} {
@@ -785,6 +358,78 @@ dict for {name entry} $macro_leads {
         [expr {$earliest - [pin_arrival $pin]}] $tap_arrival $net_name $register_count]
 }
 
+# DIVIDER REGISTERS ON THE BALANCED TREE
+# The builder clocks the divider registers beside its first buffer, far ahead of every
+# other clk_dsp register, although nothing needs them early. They move to the nearest leaf
+# whose registers are clocked within 10 ps of the median clk_dsp register.
+set divider_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_control/(phase|est_div|ctl_div)} [plain_name [$inst getName]]]
+        && [is_register [$inst getMaster]]} {
+        lappend divider_registers $inst
+    }
+}
+
+# clk_dsp registers behind buffers alone, by the net at their clock pins
+proc on_open_tree {net port_net} {
+    set path {}
+    set open 0
+    while {1} {
+        if {$net eq $port_net} {
+            set open 1
+            break
+        }
+        if {[info exists ::open_tree($net)]} {
+            set open $::open_tree($net)
+            break
+        }
+        lappend path $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach visited $path {
+        set ::open_tree($visited) $open
+    }
+    return $open
+}
+
+set port_net [[$block findBTerm clk_dsp] getNet]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]] || $inst in $divider_registers
+        || ![on_open_tree [[$inst findITerm CLK] getNet] $port_net]} {
+        continue
+    }
+    lappend candidates [list [pin_arrival "[plain_name [$inst getName]]/CLK"] $inst]
+}
+set median [lindex [lsort -real -index 0 $candidates] [expr {[llength $candidates] / 2}] 0]
+lassign [centre_of [lindex $divider_registers 0]] divider_x divider_y
+set best ""
+set best_distance 1e9
+foreach candidate $candidates {
+    lassign $candidate arrival inst
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+    if {$distance < $best_distance && abs($arrival - $median) <= 10.0} {
+        set best_distance $distance
+        set best [[$inst findITerm CLK] getNet]
+    }
+}
+if {$best eq ""} {
+    error "no clk_dsp leaf within 10 ps of the median $median ps"
+}
+foreach inst $divider_registers {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $best
+}
+estimate_parasitics -placement
+puts [format "divider registers: %d on %s, %.1f um away, median clk_dsp register %.1f ps" \
+    [llength $divider_registers] [$best getName] $best_distance $median]
+
 # READOUT HANDOFF
 # The clk_est capture registers of the readout take the clk_dsp read register with no
 # logic between. They must be clocked at the read register or up to 40 ps ahead of it.
@@ -913,6 +558,14 @@ set capture_early [tcl::mathfunc::min {*}[register_arrivals $capture_pattern]]
 set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
 puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps" \
     $read_early $read_late $capture_early $capture_late]
+
+# The handoff wires take no hold cells: the capture registers' lead gives their hold.
+set handoff_nets 0
+foreach pin [get_pins -hierarchical u_fft_engine/u_readout/capture_*/D] {
+    set_dont_touch [get_nets -of_objects $pin]
+    incr handoff_nets
+}
+puts "readout handoff: $handoff_nets data nets kept from repair"
 
 # TIMING WITH THE TREES
 # The port budgets count from the mean clock arrival, which the constraints take from the

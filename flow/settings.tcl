@@ -33,43 +33,17 @@ set north_band_cells {u_passthrough/stage_1*}
 set south_band_cells {u_passthrough/stage_2*}
 
 # CLOCK TREE
-# A trunk of double width and spacing on M6 and M7 takes clk_dsp from its pin to the middle
-# of the macro field in channel C. Its end drives both divider gates and three clk_dsp root
-# buffers, which split the root's loads by x. Below them every tree has leaf clusters of at
-# most 32 registers within 60 um, middle buffers over six leaves and branch levels over six
-# nodes, up to four under each root. A bank gate hangs beside the buffers that have as many
-# levels below them as its own tree. Trees with fewer levels take buffers in front, so every
-# related clock has the same count below the trunk end.
+# Strong SLVT buffers, clusters of 32 registers and a slew aim of 65 ps at the slow corner
+# keep the tree to few levels. A looser aim (75 ps) gave clock pins of 69 ps at the typical
+# corner after routing, over the limit of 60. The skew bound includes the builder's
+# reserve for routing.
 set clock_estimate_layer M5
-set clock_centre {211.0 129.0}
-set clock_rule_layers M6-M7
-set clock_trunk_buffer BUFx24_ASAP7_75t_SL
-set clock_branch_buffer BUFx24_ASAP7_75t_SL
-set clock_middle_buffer BUFx16f_ASAP7_75t_SL
-set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
-set clock_delay_buffer BUFx4_ASAP7_75t_SL
-set clock_gate_cell ICGx5_ASAP7_75t_SL
-set clock_roots 3
-set clock_top_size 4
-set clock_leaf_size 32
-set clock_leaf_span 60
-set clock_branch_size 6
-set clock_middle_span 150
-
-# A gate drives its own tree up to twelve nodes within 80 um, and through a branch buffer
-# beyond that.
-set clock_gate_direct 12
-set clock_gate_span 80
-
-# Balance at the slow corner: a branch buffer whose output edge is slower than 45 ps shares
-# its loads with a copy, gates and middle buffers that come late take their clock one level
-# higher, and leaves are held between 260 and 310 ps by moves and delay buffers. Each net
-# takes at most two such moves.
-set clock_split_slew 45
-set clock_aim 310
-set clock_window 50
-set clock_middle_aim 285
-set clock_moves 2
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew 40
+set clock_max_slew 65
+set clock_cluster_size 32
+set clock_cluster_diameter 50
 
 # REPAIR AFTER THE TREE
 # Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps

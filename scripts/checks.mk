@@ -26,7 +26,7 @@ LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
-    utilization hold-classes
+    utilization hold-classes clock-advance
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization
 
@@ -106,6 +106,17 @@ crossing-arrivals: $(CHECK_DB)
 	grep -h "^crossing_arrivals\|^Error" $(CHECKS)/crossing_arrivals_ss.log $(CHECKS)/crossing_arrivals_ff.log; \
 	tclsh scripts/crossing_report.tcl $(CHECKS)/crossing_arrivals_ss.txt \
 	    $(CHECKS)/crossing_arrivals_ff.txt $(CHECKS)/crossing_arrivals.rpt || status=1; \
+	exit $$status
+
+# CLOCK ADVANCE
+# Each macro's advance over its driving registers and the readout capture registers' lead
+# over their read bits, with the hold slack at their data pins, at both corners.
+clock-advance: $(CHECK_DB)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_advance_*
+	@status=0; \
+	$(call MEASURE,clock_advance,ss,rpt) || status=1; \
+	$(call MEASURE,clock_advance,ff,rpt) || status=1; \
+	cat $(CHECKS)/clock_advance_ss.rpt $(CHECKS)/clock_advance_ff.rpt || status=1; \
 	exit $$status
 
 # HOLD CELLS BY CLASS
