@@ -255,8 +255,8 @@ Clocks
      - 9,765.625 ps
      - 293.0 / 10 ps
 
-The divider registers sit beside the first clk_dsp buffer. Each drives the
-enable of a clock gate on clk_dsp, so a divided clock is every second or fourth
+The divider registers are clocked from the balanced clk_dsp tree like every
+other clk_dsp register. Each drives the enable of a clock gate on clk_dsp, so a divided clock is every second or fourth
 clk_dsp pulse, and its edges are the root's own edges through one gate. This
 keeps simulation exact at the shared edges: a register of a divided clock takes
 the old value of a clk_dsp register there, as in silicon, which a clock taken
@@ -264,8 +264,8 @@ from a register output would not give. In scan mode the gates' test enable
 holds them open. ``div_sync`` is captured by an ordinary port register on the
 balanced clk_dsp tree, and the divider registers load from it one cycle later,
 so that the second edge after the capture is a rising edge of both divided
-clocks. The divider registers and gates are left out of the skew figure, since
-they are the divided clocks' sources.
+clocks. The divider registers count in the skew figure. Only the two gate cells
+are left out, since the divided clocks start at their outputs.
 
 The three related clocks are timed together at their real edges, with no false
 path or clock group among them. The only asynchronous crossing is fe_clk to
@@ -275,9 +275,39 @@ two-register synchronizer, bounded by a maximum delay.
 The clk_dsp read register of the working buffers is captured by a clk_est
 register with no logic between, in one clk_dsp period. Hold at the shared edge
 is met by clock arrival: the clk_est capture registers are clocked at, or up to
-40 ps ahead of, the read register. Macro clock pins are clocked 30 to 40 ps
-ahead of the registers that drive them, because the macros need 50 ps of hold
-(55 ps derated).
+40 ps ahead of, the read register, and no hold cell may stand on these paths.
+Macro clock pins are clocked 30 to 40 ps ahead of the registers that drive
+them at SS, because the macros need 50 ps of hold (55 ps derated).
+
+An advance is a difference of two tree arrivals, so it scales with the tree's
+delay from corner to corner. The SRAM views are typical only, so a macro's hold
+need stays 55 ps at FF while its advance does not grow. The macro inputs
+therefore keep hold cells at FF, and the handoff must hold its lead at FF with
+none. The own check ``make clock-advance`` reports both advances and the hold
+slack at the macro inputs and capture registers at SS and FF:
+
+.. list-table:: Clock advance, run r14
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - macro advance over its driving registers
+     - 8.1 to 113.6 ps
+     - 10.6 to 76.8 ps
+   * - worst hold slack at a macro input, hold cells included
+     - 72.6 ps
+     - 16.0 ps
+   * - capture register lead over its read bit
+     - -11.4 to 40.0 ps
+     - -8.3 to 28.8 ps
+   * - worst hold slack at a capture register
+     - 60.5 ps
+     - 23.1 ps
+
+The advances are not yet within their aims: nine macros have less than 30 ps at
+SS, and some capture registers lag their read bit, which leaves hold cells on
+the handoff (run r14).
 
 .. list-table:: Clock tree targets
    :header-rows: 1
