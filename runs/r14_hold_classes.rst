@@ -101,3 +101,22 @@ Every class that remains, and why:
 
 What was not checked: the classing is done on one database; the need of a chain is taken
 from the final timing, not from a run without it.
+
+Sign-off
+--------
+
+``signoff run --only slack,electrical`` on the GDS of this run (four jobs' worth of time
+was not left for ``clocks``, which the own checks of r13 stand in for)::
+
+    PASS  electrical   13 of 13 items passed, 805 s
+    FAIL  slack        34 of 36 items passed, 807 s
+            fail hold/func/FF: -0.002289 ns (at least 0), ds_in[107] to u_passthrough/stage_1[107]$_DFF_P_/D; 1 of 45274 endpoints miss
+            fail hold/shift/FF: -0.003162 ns (at least 0), ds_in[107] to u_passthrough/stage_1[107]$_DFF_P_/D; 4 of 64904 endpoints miss
+    figures: period_ns=0.97656 setup_slack_ns=0.057803 hold_slack_ns=-0.003162
+
+Setup holds with 57.8 ps. Hold misses by up to 3.2 ps on ds_in port paths at FF, where
+the flow's extraction read them just met after the ECO's 5 ps margin. The port class is
+where the exact-slack repair at the tree and global route leaves the least room, so the
+ECO's margin on port paths needs a few ps more, or the port registers an earlier clock.
+That rerun was not made. Global route overflow was 44 tracks, and the router closed with
+no violation.
