@@ -53,6 +53,12 @@ proc is_register {master} {
           && [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]}
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # MACRO CLOCK PINS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart from
 # the registers that drive them. Their clock pins leave the tree here and are hung on the
@@ -77,6 +83,116 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
+
+# SCAN CHAINS BY LEAF
+# Each chain is stitched again in the order of its flops' clock leaves, so that most
+# neighbours on a chain share a leaf buffer and their shift path sees no skew. Leaves are
+# visited nearest first from the chain's first flop, and so are the flops of a leaf. The
+# first and last flops keep their places, so the scan ports see the paths they had, and
+# the last flop's output reaches scan_out through logic that it shares with the function. A synchronizer's first stage stays right before its second. Every
+# chain keeps its flops, domain and ports.
+set chain_file [file join [file dirname $::env(INPUT_DB)] scan_chains.txt]
+set channel [open $chain_file]
+set chains {}
+while {[gets $channel line] >= 0} {
+    lassign $line index position domain name
+    dict lappend chains $index $name
+    dict set chain_domain $index $domain
+}
+close $channel
+
+proc leaf_of {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The nearest of the given {location item} entries to a location, taken out of the list.
+proc take_nearest {entries_name location} {
+    upvar $entries_name entries
+    set best 0
+    set best_distance 1e12
+    set index 0
+    foreach entry $entries {
+        set gap [distance [lindex $entry 0] $location]
+        if {$gap < $best_distance} {
+            set best_distance $gap
+            set best $index
+        }
+        incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    return $entry
+}
+
+set order [open [file join [file dirname $::env(OUTPUT)] scan_chains.txt] w]
+set shared 0
+set links 0
+dict for {index names} $chains {
+    set flops [lmap name $names {odb_inst $name}]
+    set start_net [[[lindex $flops 0] findITerm SI] getNet]
+
+    # units of one flop, or a synchronizer's two stages
+    set units {}
+    for {set position 0} {$position < [llength $flops]} {incr position} {
+        set flop [lindex $flops $position]
+        set unit [list $flop]
+        if {[string match *_sync/stage_1* [plain_name [$flop getName]]]} {
+            lappend unit [lindex $flops [incr position]]
+        }
+        if {$position == [llength $unit] - 1} {
+            set first_unit $unit
+        } elseif {$position == [llength $flops] - 1} {
+            set last_unit $unit
+        } else {
+            dict lappend leaves [leaf_of [lindex $unit end]] [list [centre_of [lindex $unit 0]] $unit]
+        }
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        lappend groups [list [centre_of [[[$block findNet $leaf] getFirstOutput] getInst]] $members]
+    }
+    unset leaves
+    set location [centre_of [lindex $first_unit end]]
+    set ordered $first_unit
+    while {[llength $groups]} {
+        set members [lindex [take_nearest groups $location] 1]
+        while {[llength $members]} {
+            set unit [lindex [take_nearest members $location] 1]
+            lappend ordered {*}$unit
+            set location [centre_of [lindex $unit end]]
+        }
+    }
+    lappend ordered {*}$last_unit
+
+    # stitching
+    set previous $start_net
+    set position 0
+    set last_leaf ""
+    foreach flop $ordered {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${index}_leaf_$position"]
+            [$flop findITerm QN] connect $previous
+        }
+        if {[leaf_of $flop] eq $last_leaf} {
+            incr shared
+        }
+        set last_leaf [leaf_of $flop]
+        incr links
+        puts $order "$index $position [dict get $chain_domain $index] [plain_name [$flop getName]]"
+        incr position
+    }
+}
+close $order
+puts [format "scan chains: %d flops restitched by leaf, %.1f%% of shift paths within one leaf" \
+    $links [expr {100.0 * $shared / $links}]]
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each SRAM is clocked 30 to 40 ps ahead of the earliest register that drives its inputs,
@@ -242,6 +358,78 @@ dict for {name entry} $macro_leads {
         [expr {$earliest - [pin_arrival $pin]}] $tap_arrival $net_name $register_count]
 }
 
+# DIVIDER REGISTERS ON THE BALANCED TREE
+# The builder clocks the divider registers beside its first buffer, far ahead of every
+# other clk_dsp register, although nothing needs them early. They move to the nearest leaf
+# whose registers are clocked within 10 ps of the median clk_dsp register.
+set divider_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_control/(phase|est_div|ctl_div)} [plain_name [$inst getName]]]
+        && [is_register [$inst getMaster]]} {
+        lappend divider_registers $inst
+    }
+}
+
+# clk_dsp registers behind buffers alone, by the net at their clock pins
+proc on_open_tree {net port_net} {
+    set path {}
+    set open 0
+    while {1} {
+        if {$net eq $port_net} {
+            set open 1
+            break
+        }
+        if {[info exists ::open_tree($net)]} {
+            set open $::open_tree($net)
+            break
+        }
+        lappend path $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach visited $path {
+        set ::open_tree($visited) $open
+    }
+    return $open
+}
+
+set port_net [[$block findBTerm clk_dsp] getNet]
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]] || $inst in $divider_registers
+        || ![on_open_tree [[$inst findITerm CLK] getNet] $port_net]} {
+        continue
+    }
+    lappend candidates [list [pin_arrival "[plain_name [$inst getName]]/CLK"] $inst]
+}
+set median [lindex [lsort -real -index 0 $candidates] [expr {[llength $candidates] / 2}] 0]
+lassign [centre_of [lindex $divider_registers 0]] divider_x divider_y
+set best ""
+set best_distance 1e9
+foreach candidate $candidates {
+    lassign $candidate arrival inst
+    lassign [centre_of $inst] x y
+    set distance [expr {abs($x - $divider_x) + abs($y - $divider_y)}]
+    if {$distance < $best_distance && abs($arrival - $median) <= 10.0} {
+        set best_distance $distance
+        set best [[$inst findITerm CLK] getNet]
+    }
+}
+if {$best eq ""} {
+    error "no clk_dsp leaf within 10 ps of the median $median ps"
+}
+foreach inst $divider_registers {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $best
+}
+estimate_parasitics -placement
+puts [format "divider registers: %d on %s, %.1f um away, median clk_dsp register %.1f ps" \
+    [llength $divider_registers] [$best getName] $best_distance $median]
+
 # READOUT HANDOFF
 # The clk_est capture registers of the readout take the clk_dsp read register with no
 # logic between. They must be clocked at the read register or up to 40 ps ahead of it.
@@ -370,6 +558,14 @@ set capture_early [tcl::mathfunc::min {*}[register_arrivals $capture_pattern]]
 set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
 puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps" \
     $read_early $read_late $capture_early $capture_late]
+
+# The handoff wires take no hold cells: the capture registers' lead gives their hold.
+set handoff_nets 0
+foreach pin [get_pins -hierarchical u_fft_engine/u_readout/capture_*/D] {
+    set_dont_touch [get_nets -of_objects $pin]
+    incr handoff_nets
+}
+puts "readout handoff: $handoff_nets data nets kept from repair"
 
 # TIMING WITH THE TREES
 # The port budgets count from the mean clock arrival, which the constraints take from the

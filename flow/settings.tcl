@@ -54,8 +54,12 @@ set clock_cluster_size 32
 set clock_cluster_diameter 50
 
 # REPAIR AFTER THE TREE
+# Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps
+# there, with the repair's own padding of ends that meet narrowly, left two thirds of the
+# hold cells of run r11 on ends that meet hold without them after routing. A margin just
+# under zero turns that padding off; the ECO on extracted wires keeps its margin of 5 ps.
 set setup_margin 10
-set hold_margin 15
+set hold_margin -0.5
 
 # ROUTING
 set signal_layers M2-M7
