@@ -176,5 +176,71 @@ The divided clocks were first planned as divider register outputs. They are now
 clk_dsp through clock gates opened on every second and fourth edge, because a
 register-output clock makes simulation take the new value of a clk_dsp register
 at a shared edge where silicon takes the old one (the plan, Clocks). The test
-enable of the gates replaces the scan clock muxes. This change has not yet had
-a review of its own.
+enable of the gates replaces the scan clock muxes. The review of this change
+follows.
+
+Review of the changed clocking
+------------------------------
+
+The change to gated dividers, synchronized reset assertion and the macros'
+clock advance was reviewed from the requirements and the plan alone. Each case
+has a test or a timing check that runs on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Outcome
+     - Fix
+     - Covered by
+   * - DR-13
+     - ``rst_ctl_n`` falls 1 ns after clk_ctl edge C0, the synchronized reset
+       rises after C2, and a ready register reset from it still shows 1 at C3,
+       where the packet port's registers clear, so a word taken at C3 is lost.
+     - already handled
+     - The sweep passes on the frozen RTL too, since the port registers and the
+       framing flag survive the clk_ctl reset and count the word taken at C3.
+       The port's valid and ready registers now clear one edge before the
+       logic behind them (a third synchronizer register resets the logic), and
+       the interface states the edges.
+     - ``reset_ctl``, ``reset_dsp``, ``reset_est`` (each reset's falling edge
+       swept over 80 points around a status read and a configuration write,
+       and over readouts cut in each clk_dsp phase)
+   * - DR-14
+     - Sixteen chains of at most 1,000 flops cannot hold 19,555 scan flops.
+     - wrong bound
+     - The plan bounds each chain by its domain's balanced share, with the
+       chains of a domain within 5% of each other, and the stitcher cuts each
+       domain's strips by flop count.
+     - the placed-design check (``scan_chains``), on the placed and final
+       databases
+   * - DR-15
+     - Synthesis puts an inverter behind the QN of the readout's read register,
+       so the handoff into clk_est holds a cell.
+     - fixed in RTL
+     - The read register holds the complement, so its QN drives the capture
+       register's D with no cell between.
+     - ``make handoff-paths`` on the synthesized netlist and the final database
+   * - DR-16
+     - An advance built at SS is about half as large at FF, so a macro 30 ps
+       ahead at SS has about 15 ps at FF against 55 ps of derated hold, and a
+       handoff capture register at 0 ps lead misses hold at FF by about 10 ps.
+     - partly handled
+     - The plan states both advances at both corners. The measured FF advance
+       is not half the SS one (macros 8.1 to 113.6 ps at SS, 10.6 to 76.8 ps at
+       FF). The macro inputs still take hold cells at FF (493 needed), and nine
+       macros stay under 30 ps of advance at SS. The handoff nets take no hold
+       cell, and the capture registers' lead alone gives their hold.
+     - ``make clock-advance`` (advance and hold slack of every macro input and
+       handoff register at SS and FF), ``make hold-classes``
+   * - DR-17
+     - The divider registers are clocked beside the first clk_dsp buffer,
+       about 40 ps against 270 to 350 ps for the other clk_dsp registers, and
+       the skew figure leaves them out.
+     - fixed
+     - The divider registers hang on a clk_dsp leaf within 10 ps of the median
+       clk_dsp register, and the skew check counts them. Only the gate cells
+       stay out.
+     - ``make clock-tree``
