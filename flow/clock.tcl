@@ -173,9 +173,7 @@ dict for {index names} $chains {
     set position 0
     set last_leaf ""
     foreach flop $ordered {
-        set scan_input [$flop findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $previous
+        join_net [$flop findITerm SI] $previous
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_chain_${index}_leaf_$position"]
@@ -559,14 +557,6 @@ set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
 puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps" \
     $read_early $read_late $capture_early $capture_late]
 
-# The handoff wires take no hold cells: the capture registers' lead gives their hold.
-set handoff_nets 0
-foreach pin [get_pins -hierarchical u_fft_engine/u_readout/capture_*/D] {
-    set_dont_touch [get_nets -of_objects $pin]
-    incr handoff_nets
-}
-puts "readout handoff: $handoff_nets data nets kept from repair"
-
 # TIMING WITH THE TREES
 # The port budgets count from the mean clock arrival, which the constraints take from the
 # built trees once clock_tree_built is set.
@@ -589,10 +579,6 @@ global_connect
 
 # REPORT AND SAVE
 report_clock_skew
-report_corners
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
+report_timing_and_area
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

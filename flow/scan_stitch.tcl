@@ -163,23 +163,6 @@ proc port_net {block name} {
     return $net
 }
 
-# A flop's QN net may be a handoff net that repair must leave alone. Its mark comes off
-# for the moment that a scan input joins or leaves it.
-proc join_net {term net} {
-    set marked {}
-    foreach touched [list [$term getNet] $net] {
-        if {$touched ne "NULL" && [$touched isDoNotTouch]} {
-            $touched setDoNotTouch 0
-            lappend marked $touched
-        }
-    }
-    $term disconnect
-    $term connect $net
-    foreach touched $marked {
-        $touched setDoNotTouch 1
-    }
-}
-
 set ties {}
 set order [open [file join [file dirname $::env(OUTPUT)] scan_chains.txt] w]
 set index 0

@@ -57,7 +57,7 @@ set clock_cluster_diameter 50
 # Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps
 # there, with the repair's own padding of ends that meet narrowly, left two thirds of the
 # hold cells of run r11 on ends that meet hold without them after routing. A margin just
-# under zero turns that padding off; the ECO on extracted wires keeps its margin of 5 ps.
+# under zero turns that padding off. The ECO on extracted wires keeps a margin of its own.
 set setup_margin 10
 set hold_margin -0.5
 
@@ -74,8 +74,11 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
+# The ECO's hold margin covers the gap between its own extraction and sign-off's. With
+# 5 ps, sign-off read -3.2 ps at FF on ds_in[107] into the pass-through (run r14) where
+# the ECO had met its margin.
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # TARGETS
 set utilization_target 52.0

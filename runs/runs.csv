@@ -23,3 +23,6 @@ r15_handoff_views,final (hand-off views),func,40.0,0.0,11.7,79,0,16805,d3f8375
 r15_handoff_views,final (hand-off views),shift,5281.3,0.0,7.6,79,0,16805,d3f8375
 r16_coefficient_exponent,placement,func,43.0,0.0,17.7,,,,b777e8b
 r16_coefficient_exponent,placement,shift,5517.5,0.0,-1.6,,,,b777e8b
+r13_clock_tree,detailed route (designed tree),func,,,,,0,,290ce48
+r14_hold_classes,sign-off (slack electrical),func,57.8,,-2.3,44,0,,0a8a26b
+r14_hold_classes,sign-off (slack electrical),shift,,,-3.2,44,0,,0a8a26b
