@@ -85,15 +85,19 @@ registers have no reset. The chip's clock controller must therefore:
   clk_ctl. A pulse at another phase moves both divided clocks and is not
   allowed once the block runs.
 
-Without a pulse the divided clocks start in an unknown phase. The gate-level
-test of ``div_sync`` from random starts is an open item of the sign-off list.
+Without a pulse the divided clocks start in an unknown phase. One pulse sets
+the phase from every state of the divider registers and clock-gate latches,
+reachable or not, which the own check ``make divider-states`` runs over all
+128 start states.
 
 Resets
 ------
 
 The four reset ports are active low and asynchronous. Each enters a
-two-register synchronizer clocked by its own domain, so it can be asserted at
-any time and released in any order. Every clock must run while a reset is
+synchronizer of three registers clocked by its own domain, so it can be
+asserted at any time and released in any order. The valid and ready registers
+of the packet port and the subcarrier stream clear one edge before the logic
+behind them, at the edges that the interface document lists. Every clock must run while a reset is
 held, since the synchronizers and the logic behind them reset on clock edges.
 
 .. list-table::
