@@ -128,6 +128,27 @@ proc take_nearest {entries_name location} {
     return $entry
 }
 
+# A read register of the readout drives its handoff net, which takes no cell, and hold
+# repair cannot pad a scan input on it. Such a scan input takes the net through a buffer
+# of its own, whose output net repair may pad.
+set scan_taps 0
+proc scan_source {net flop} {
+    global scan_taps
+    if {![$net isDoNotTouch]} {
+        return $net
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_tap_$scan_taps]
+    set tap_net [odb::dbNet_create $block scan_tap_net_$scan_taps]
+    join_net [$buffer findITerm A] $net
+    [$buffer findITerm Y] connect $tap_net
+    lassign [centre_of $flop] x y
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr scan_taps
+    return $tap_net
+}
+
 set order [open [file join [file dirname $::env(OUTPUT)] scan_chains.txt] w]
 set shared 0
 set links 0
@@ -173,7 +194,7 @@ dict for {index names} $chains {
     set position 0
     set last_leaf ""
     foreach flop $ordered {
-        join_net [$flop findITerm SI] $previous
+        join_net [$flop findITerm SI] [scan_source $previous $flop]
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_chain_${index}_leaf_$position"]
@@ -189,6 +210,7 @@ dict for {index names} $chains {
     }
 }
 close $order
+puts "scan chains: $scan_taps scan inputs on handoff nets take a buffer"
 puts [format "scan chains: %d flops restitched by leaf, %.1f%% of shift paths within one leaf" \
     $links [expr {100.0 * $shared / $links}]]
 
