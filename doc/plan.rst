@@ -417,6 +417,14 @@ constraints leave ``scan_en`` free, so that capture cycles, in which all three
 related domains run from clk_dsp with the dividers bypassed, are timed too. No
 chain ends on the first stage of a synchronizer.
 
+Once the trees stand, each chain keeps its flops and its two ends, and its order
+is redone by clock leaf, so that consecutive flops mostly share a leaf buffer
+and the shift paths need few hold cells. The stitcher cuts each domain's strips
+by flop count, and a synchronizer pair that would overrun a strip trades places
+with the next single flop. A scan input that follows a readout read register
+takes that register's output through a buffer of its own, because the handoff
+net itself takes no cell and repair could not pad the scan input's hold.
+
 The sixteen scan port pairs fix the chain count, so the chain length follows
 from the flop count. The first size estimate allowed 1,000 flops a chain, but
 one lane needs about 19,600 scan flops, and sixteen chains of 1,000 hold only
