@@ -18,6 +18,31 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# HANDOFF DRIVERS
+# A handoff net takes no buffer, so where its extracted slew nears the limit the read
+# register that drives it takes the strongest drive. Only long nets need it, and their
+# wire keeps hold at the capture register.
+set handoff_slew_limit 280.0
+set stronger 0
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    set register [$driver getInst]
+    set master_name [[$register getMaster] getName]
+    if {![string match SDFH* $master_name]} {
+        continue
+    }
+    set pin [get_pins [string map {\\/ /} "[$register getName]/[[$driver getMTerm] getName]"]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $handoff_slew_limit} {
+        $register swapMaster [[ord::get_db] findMaster [regsub {^SDFHx[123]_} $master_name SDFHx4_]]
+        incr stronger
+    }
+}
+puts "eco: $stronger handoff read registers take the strongest drive"
+
 # Case analysis holds scan_mode in both modes, so no repair has looked at the nets behind
 # it. They are freed for one design repair in the shift pass, which mends their slew.
 set mode [file rootname [file tail $::env(SDC_FILE)]]
