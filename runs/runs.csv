@@ -26,3 +26,6 @@ r16_coefficient_exponent,placement,shift,5517.5,0.0,-1.6,,,,b777e8b
 r13_clock_tree,detailed route (designed tree),func,,,,,0,,290ce48
 r14_hold_classes,sign-off (slack electrical),func,57.8,,-2.3,44,0,,0a8a26b
 r14_hold_classes,sign-off (slack electrical),shift,,,-3.2,44,0,,0a8a26b
+r17_clean_rebuilds,ECO (stopped in sign-off),func,18.8,0.0,-17.6,,0,,1f2230a
+r17_clean_rebuilds,sign-off,func,22.0,0.0,4.2,,0,15803,3e16741
+r17_clean_rebuilds,sign-off,shift,5125.6,0.0,2.0,,0,15803,3e16741
