@@ -50,7 +50,7 @@ SRAMs). Jitter and skew of the chip's clocks at the ``clk_dsp`` and ``fe_clk``
 pins must stay within those uncertainties.
 
 The block's own trees add the insertion below, from the port to the mean of
-each clock's registers (run r15, extracted, midway between the early and late arrival). The chip balances
+each clock's registers (run r18, the sign-off's figures from extracted parasitics, midway between the early and late arrival). The chip balances
 its logic around the block against these figures, which the timing models and
 the hand-off SDC carry.
 
@@ -61,17 +61,17 @@ the hand-off SDC carry.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - clk_dsp
-     - 340.3
-     - 226.3
+     - 325.9
+     - 218.6
    * - clk_est
-     - 349.2
-     - 227.8
+     - 321.4
+     - 210.6
    * - clk_ctl
-     - 326.2
-     - 207.6
+     - 316.1
+     - 211.6
    * - fe_clk
-     - 151.4
-     - 98.8
+     - 148.3
+     - 96.1
 
 The dividers take their phase from ``div_sync`` alone, since the divider
 registers have no reset. The chip's clock controller must therefore:
@@ -225,38 +225,57 @@ are in the LEF abstract.
 Power
 -----
 
-The block has one supply, VDD, with VSS as ground. Its grid runs M1 and M2
-rails, an M5/M6 mesh, M7 bridges, and straps of 1.6 um on a 50 um pitch per
-rail, east to west on M8 and north to south on M9. The LEF shows VDD and VSS as pins on
-the M9 straps only:
+The block has one supply, VDD, with VSS as ground. Signals stay on M1 to M7, so
+M8 and M9 carry only the supply. We assume that the chip places bumps on a
+50 um pitch over the block, each a 16 um pad. Both rails share the bump rows
+(y = 25 um and every 50 um above), and their columns alternate 25 um apart,
+which gives 35 bumps per rail:
 
 .. list-table::
    :header-rows: 1
 
    * - Supply
-     - M9 straps, centre x (um)
+     - Bump columns, centre x (um)
+     - M9 straps under each column
    * - VDD
      - 37, 87, 137, 187, 237, 287, 337
+     - four of 1.8 um, 4 um apart
    * - VSS
      - 12, 62, 112, 162, 212, 262, 312
+     - four of 1.8 um, 4 um apart
 
-The strap pins run the full height of the block and reach 9 nm past its north
-and south edges, as the grid draws them. We assume that the chip places bumps
-on a 50 um pitch over the block, each a 16 um pad that lands on one strap, at
-y = 25, 75, 125, 175 and 225 um, and the sign-off's drop analysis takes those
-35 points a rail as its sources.
+Each pad lands on the four M9 straps of its column, and two M8 straps of the
+same net run east to west every 25 um under every bump row. The LEF shows VDD
+and VSS as pins on the M9 straps, which run the full height of the block and
+reach 9 nm past its north and south edges, as the grid draws them. The plan
+derives the grid below M8 and its drop budget per layer.
 
-The drop figures of the final grid will be given here once the grid change now
-in progress has been signed off.
+Sign-off feeds each rail at the pads' footprint on their straps and takes the
+current of the testbench's workload run. Power and drop on that workload are
+given below. The SRAM figures rest on typical-only views and the limits' power
+per macro, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the workload, typical corner
+     - 148.8 mW, of which the macros 123.9 mW (run r18)
+   * - static drop, VDD
+     - 1.27%, 8.9 mV (run r18)
+   * - static drop, VSS
+     - 1.11%, 7.8 mV (run r18)
 
 Scan
 ----
 
 Every register but the divider and reset-synchronizer registers is a scan flop
 (SDFH, which has only an inverted output). Chain i runs from ``scan_in[i]`` to
-``scan_out[i]`` and lies within one clock domain. The chains were stitched by
-location after placement, so their lengths belong to the layout. Those of run
-r15 are:
+``scan_out[i]`` and lies within one clock domain. The chains are stitched by
+location after placement and restitched by clock leaf after the clock trees,
+each domain's flops cut into chains of equal share, so their lengths belong to
+the layout. Those of run r18 are:
 
 .. list-table::
    :header-rows: 1
@@ -269,17 +288,18 @@ r15 are:
      - 1,124
    * - 1 to 10
      - clk_dsp
-     - 1,303 to 1,307
+     - 1,303 to 1,304
    * - 11 to 14
      - clk_est
-     - 1,045 to 1,046
+     - 1,042 to 1,043
    * - 15
      - fe_clk
      - 1,207
 
-The longest chain exceeds the plan's 1,000 flops, which is an open item of the
-sign-off list. The chain file of a build lies beside its placed database
-(``build/flow/place/scan_chains.txt``).
+Chains of one domain are within 0.1% of each other, and none is longer than
+its domain's balanced share, the bound that the plan derives. The chain file
+of a build lies beside its clock-tree database
+(``build/flow/cts/scan_chains.txt``).
 
 The shift procedure is:
 
@@ -444,5 +464,5 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r15
-the 2,228 pairs differed by at most 39.8 ps at SS and 30.5 ps at FF.
+``crossing-arrivals``, and the report gives the figures behind it. In run r18
+the 2,228 pairs differed by at most 50.7 ps at SS and 36.0 ps at FF.

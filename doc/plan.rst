@@ -335,28 +335,30 @@ therefore keep hold cells at FF, and the handoff must hold its lead at FF with
 none. The own check ``make clock-advance`` reports both advances and the hold
 slack at the macro inputs and capture registers at SS and FF:
 
-.. list-table:: Clock advance, run r14
+.. list-table:: Clock advance, run r18
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - macro advance over its driving registers
-     - 8.1 to 113.6 ps
-     - 10.6 to 76.8 ps
+     - 10.2 to 78.7 ps
+     - 10.9 to 42.0 ps
    * - worst hold slack at a macro input, hold cells included
-     - 72.6 ps
-     - 16.0 ps
+     - 76.9 ps
+     - 13.1 ps
    * - capture register lead over its read bit
-     - -11.4 to 40.0 ps
-     - -8.3 to 28.8 ps
+     - 4.0 to 50.7 ps
+     - 3.5 to 36.0 ps
    * - worst hold slack at a capture register
-     - 60.5 ps
-     - 23.1 ps
+     - 36.8 ps
+     - 12.4 ps
 
-The advances are not yet within their aims: nine macros have less than 30 ps at
-SS, and some capture registers lag their read bit, which leaves hold cells on
-the handoff (run r14).
+Every handoff capture register now leads its read bit at both corners, with no
+cell on its net. The macro advances are not yet within their aim: nine macros
+have less than 30 ps at SS (the least 10.2 ps, ``u_work_s0_b0``), and their
+inputs keep hold cells, which the SRAM class of the hold-cell count shows
+(run r18).
 
 The kit's flops give only QN, so the read register holds the complement of the
 pair, and its QN drives the capture register's D directly.
@@ -739,4 +741,5 @@ solution (run r12), so it includes the levels above. On M9 it lies at the
 straps' north ends past the last M8 row, which carry no current and sit at
 that row's voltage, not under a pad. The rails' worst points are clock
 buffers on the die's south and north rows (10.6 mV on VDD, 8.1 mV on VSS),
-1.51% and 1.16% of the supply against 3%.
+1.51% and 1.16% of the supply against 3%. On the signed-off layout (run r18) sign-off reads
+8.9 mV (1.27%) on VDD and 7.8 mV (1.11%) on VSS, at 148.8 mW.
