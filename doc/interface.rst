@@ -481,9 +481,9 @@ computed as the plan's probe estimator section gives.
      - exponent x, 0 to 15
 
 The entry stands for (re + j im) times 2^(x-2), which is close to 2^26 conj(A)
-/ |A|^2 for the average A. With the exponent E of status word 1, the coefficient for
+/ \|A\|^2 for the average A. With the exponent E of status word 1, the coefficient for
 the true transform output is the entry's value times 2^-E. For every nonzero
-average, from |A| = 1 to full scale, the value differs from 2^26 / A by at most
+average, from \|A\| = 1 to full scale, the value differs from 2^26 / A by at most
 2^-13 of its size plus 1.5 mantissa steps (1.5 times 2^(x-2)), so no probe
 level clips it. An average of exactly zero gives the entry 0.
 

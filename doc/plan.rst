@@ -179,22 +179,22 @@ with a 4-bit exponent x of its own. With a = A.re and b = A.im:
     C.im = sat14((-b * Y) >>> r)
     x  = floor(z / 2)                        0 to 15
 
-so that C times 2^(x-2) is close to 2^26 conj(A) / |A|^2. The coefficients keep
+so that C times 2^(x-2) is close to ``2^26 conj(A) / |A|^2``. The coefficients keep
 the exponent E of the average: the true coefficient is C times 2^(x-2-E).
 
 Coefficient range
 ~~~~~~~~~~~~~~~~~
 
-The first design wrote C at the fixed scale 2^26 conj(A) / |A|^2 in two 16-bit
-fields. A component of that reaches 32,767 when |A| falls to 2^26 / 32,767 =
+The first design wrote C at the fixed scale 2^26 conj(A) / \|A\|^2 in two 16-bit
+fields. A component of that reaches 32,767 when \|A\| falls to 2^26 / 32,767 =
 2,048 on an axis, so every estimate below 2,048 gave a clipped coefficient. The
-probe level does not keep |A| above that, for these reasons.
+probe level does not keep \|A\| above that, for these reasons.
 
 - The specification sets no input level, probe level or tilt. The front end
   takes any 16-bit sample, so the probe can arrive at any level.
 - A flat probe over all 4,096 subcarriers with a symbol of complex RMS r has
-  bins of |A| = 64 r before scaling. With no shift (E = 0, a symbol peak
-  below about 128) |A| falls with the level and has no lower bound.
+  bins of \|A\| = 64 r before scaling. With no shift (E = 0, a symbol peak
+  below about 128) \|A\| falls with the level and has no lower bound.
 - Above that, the block scaling shifts each pass by 3 minus the headroom, that
   is for a growth of 8, while a noise-like symbol grows by 2 in RMS a pass.
   E rises by one for every octave of input, and the bins of a flat probe stay
@@ -210,7 +210,7 @@ probe level does not keep |A| above that, for these reasons.
 
    * - Symbol peak
      - E
-     - Smallest |A|
+     - Smallest \|A\|
    * - 11,136
      - 6
      - 4,026
@@ -218,12 +218,12 @@ probe level does not keep |A| above that, for these reasons.
      - 7
      - 2,035
 
-The exponent of each coefficient removes the limit. |C| = 2^26 / |A| lies
+The exponent of each coefficient removes the limit. \|C\| = 2^26 / \|A\| lies
 between 2^(10+z/2) and 2^(10.5+z/2), so with x = floor(z/2) the larger
 mantissa of every nonzero A lies between 2^11.5 and 2^13. Only the exact powers
 of two (A = (2^j, 0) or (0, -2^j) with a Newton result of exactly 2^17) give
 8,192, which ``sat14`` takes to 8,191, an error of one step. For every
-estimate from |A| = 1 to full scale the coefficient then differs from the exact
+estimate from \|A\| = 1 to full scale the coefficient then differs from the exact
 value by at most 2^-13 of its size (seed and Newton steps) plus 1.5 mantissa
 steps (truncation and that one clip). The shift r is 4 to 20 places to the
 right, so the output stage needs a shifter half as long as the fixed scale's.
