@@ -29,3 +29,5 @@ r14_hold_classes,sign-off (slack electrical),shift,,,-3.2,44,0,,0a8a26b
 r17_clean_rebuilds,ECO (stopped in sign-off),func,18.8,0.0,-17.6,,0,,1f2230a
 r17_clean_rebuilds,sign-off,func,22.0,0.0,4.2,,0,15803,3e16741
 r17_clean_rebuilds,sign-off,shift,5125.6,0.0,2.0,,0,15803,3e16741
+r18_signoff_pass,sign-off,func,21.9,0.0,5.2,,0,15805,d4577b4
+r18_signoff_pass,sign-off,shift,5127.5,0.0,2.1,,0,15805,d4577b4
