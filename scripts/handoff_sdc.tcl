@@ -77,8 +77,8 @@ proc reference_of {clock} {
 interp alias $resolver at_mean_arrival {} reference_of
 
 # COMMANDS OF THE MODE
-# A sourced file is resolved in place, but for the sign-off's helper, whose procedures the
-# resolved file no longer needs.
+# A sourced file is resolved in place, but for the sign-off command's port-budget procedures
+# (at_mean_arrival), which the resolved file no longer needs.
 set output [open $::env(OUTPUT) w]
 puts $output "# $::env(MODE) mode of $::env(TOP), resolved from $::env(SDC_FILE) on the final layout"
 if {!$::env(KEEP_DRIVERS)} {
