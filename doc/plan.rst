@@ -741,5 +741,5 @@ solution (run r12), so it includes the levels above. On M9 it lies at the
 straps' north ends past the last M8 row, which carry no current and sit at
 that row's voltage, not under a pad. The rails' worst points are clock
 buffers on the die's south and north rows (10.6 mV on VDD, 8.1 mV on VSS),
-1.51% and 1.16% of the supply against 3%. On the signed-off layout (run r18) sign-off reads
+1.51% and 1.16% of the supply against 3%. On the layout of run r18 sign-off reads
 8.9 mV (1.27%) on VDD and 7.8 mV (1.11%) on VSS, at 148.8 mW.

@@ -30,11 +30,14 @@ the figures it recorded committed in ``runs/signoff.csv``, gave::
 
     SIGNOFF PASS channelbill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is signed off. Its main figures: setup +21.9 ps at SS, hold
+The sign-off command passes at d4577b4, but release 1.0 is not signed off:
+the plan signs the block off when ``make signoff`` gives SIGNOFF PASS and the
+project's own checks all pass, and the own check ``clock-tree`` fails. Its one
+failing target is the clk_dsp insertion delay, 395.5 ps at SS against 350 ps
+(run r18). The main figures: setup +21.9 ps at SS, hold
 +2.1 ps at FF (shift) and +5.2 ps (func), IR drop 1.27% on VDD and 1.11% on
 VSS, power 148.8 mW on the workload run at TT, 0 DRC and routing violations,
-12 of 12 bench runs and 24 of 24 gate-level runs. The project's own checks all
-pass but the clk_dsp insertion delay, an open row below. ``make handoff`` and
+12 of 12 bench runs and 24 of 24 gate-level runs. ``make handoff`` and
 ``make crossing-report`` built and read back every view on that build (run
 r18).
 
