@@ -75,7 +75,38 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_clocks] macro clock pins set aside"
 
-source [file join [file dirname [info script]] clock_top.tcl]
+# CLUSTERS
+# A sink is {x y iterm}, its place in database units. Clusters come from halving a list
+# across its longer side at the median until each part holds at most size sinks within
+# diameter um.
+proc sink_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+proc centroid {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+    }
+    list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+proc clusters {sinks size diameter} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && [ord::dbu_to_microns [expr {$width + $height}]] <= $diameter} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [clusters [lrange $sorted 0 $half-1] $size $diameter] \
+        [clusters [lrange $sorted $half end] $size $diameter]
+}
 
 # BANK CLOCK GATES AS LEAVES
 # A bank gate with a tree of its own behind it adds three levels to its registers. Each
@@ -131,168 +162,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates: $bank_gates bank gates cloned into [llength $leaf_gates] leaf gates"
-
-# DESIGNED TREES
-# Each of the three related clocks has a tree of its own from the clk_dsp port: the
-# root buffer of clk_dsp and the two divider gates, sized up, stand by the port, on its
-# net. Below each root, leaf buffers drive clusters of the registers that the clock
-# clocks directly, and the leaf gates drive theirs; levels of up to eight strong buffers
-# drive the leaf drivers, each buffer at the centre of the share that it drives. No wire
-# is longer than the span limit: a longer way takes repeaters. The upper levels take M6
-# and M7 at double width and spacing.
-set tree_nets {}
-set tree_children {}
-set port_net [[$block findBTerm clk_dsp] getNet]
-set port_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-
-set root [new_buffer $clock_root_buffer clock_dsp_root $port_x $port_y]
-set dsp_sinks {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        lappend dsp_sinks $iterm
-    }
-}
-[$root findITerm A] connect $port_net
-foreach iterm $dsp_sinks {
-    $iterm connect [output_net $root]
-}
-set roots [list [$root findITerm A] [output_net $root]]
-set divider_master [[ord::get_db] findMaster $clock_divider_gate_cell]
-foreach gate_name $divider_gates {
-    set gate [odb_inst $gate_name]
-    $gate swapMaster $divider_master
-    $gate setLocation $port_x $port_y
-    [$gate findITerm CLK] disconnect
-    lappend roots [$gate findITerm CLK] [[$gate findITerm GCLK] getNet]
-}
-
-foreach {root_pin net} $roots clock {clk_dsp clk_est clk_ctl} tag {dsp est ctl} {
-    dict set tree_nets $net 0
-    set sinks [leaf_drivers $net clock_$tag]
-    # a trunk from the port to the centre of the clock's sinks, where the H-tree starts
-    set box [box_of $sinks]
-    lassign $box low_x low_y high_x high_y
-    set centre_x [expr {($low_x + $high_x) / 2}]
-    set centre_y [expr {($low_y + $high_y) / 2}]
-    set centre [new_buffer $clock_top_buffer clock_${tag}_centre $centre_x $centre_y]
-    join_with_span $net $port_x $port_y [$centre findITerm A] $centre_x $centre_y clock_${tag}_trunk 0
-    dict set tree_nets [output_net $centre] 0
-    fan_out [output_net $centre] $centre_x $centre_y $sinks $box clock_$tag 0
-    puts "clock tree: $clock, [llength $sinks] leaf drivers"
-}
-foreach {root_pin net} [lrange $roots 2 end] {
-    $root_pin connect [output_net $root]
-}
-
-create_ndr -name clock_top_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
-set upper_nets {}
-dict for {net level} $tree_nets {
-    if {$level <= $clock_upper_levels} {
-        assign_ndr -ndr clock_top_rule -net [$net getName]
-        lappend upper_nets [$net getName]
-    }
-}
-set_net_routing -layers M6-M7 [get_nets [lmap name $upper_nets {plain_name $name}]]
 detailed_placement
 estimate_parasitics -placement
-puts "clock tree: [dict size $tree_nets] tree nets, [llength $upper_nets] of them on M6 and M7"
 
-# The fe_clk tree, with the FIFO's entry gates, comes from the builder.
-set builder_nets [list [$fe_clk_net getName]]
-foreach iterm [$fe_clk_net getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend builder_nets [[[$iterm getInst] findITerm GCLK] getNet] getName]
-    }
-}
-clock_tree_synthesis -clk_nets [get_nets [lmap name $builder_nets {plain_name $name}]] \
-    -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+# CLOCK TREES
+# One build from the clk_dsp port. The divided clocks leave their clock gates on the
+# clk_dsp tree, and the builder balances the gated branches against the root's own, so all
+# three trees end at one insertion delay. The leaf gates count as leaf drivers.
+set_cts_config -leaf_gates [lmap gate $leaf_gates {plain_name [$gate getName]}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-
-# BALANCE
-# The latest register below each pin of the trees. A divided clock whose latest register
-# comes more than the tolerance before clk_dsp's takes delay buffers at its gate's clock
-# pin; then, level by level, every branch that comes more than the tolerance before the
-# latest branch of its driver takes them at its input, one for each step of the gap.
-proc latest_below {iterm} {
-    global latest_memo
-    if {[dict exists $latest_memo $iterm]} {
-        return [dict get $latest_memo $iterm]
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set latest -1e9
-    if {[is_register $master]} {
-        set latest [pin_arrival "[plain_name [$inst getName]]/CLK"]
-    } else {
-        set output [$inst findITerm Y]
-        if {$output eq "NULL"} {
-            set output [$inst findITerm GCLK]
-        }
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            foreach load [[$output getNet] getITerms] {
-                if {[$load isInputSignal]} {
-                    set latest [expr {max($latest, [latest_below $load])}]
-                }
-            }
-        }
-    }
-    dict set latest_memo $iterm $latest
-    return $latest
-}
-
-proc pad_input {iterm count name} {
-    global clock_balance_buffer
-    lassign [centre_of [$iterm getInst]] x y
-    set pin "[plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $clock_balance_buffer -load_pins [list [get_pins $pin]] \
-            -location [list $x $y] -buffer_name ${name}_$index -net_name ${name}_$index
-    }
-}
-
-set padding 0
-set latest_memo {}
-set dsp_latest [latest_below [lindex $roots 0]]
-foreach {root_pin net} [lrange $roots 2 end] clock {clk_est clk_ctl} {
-    set gap [expr {$dsp_latest - [latest_below $root_pin]}]
-    if {$gap > $clock_balance_tolerance} {
-        pad_input $root_pin [expr {int($gap / $clock_balance_step)}] clock_balance_[incr padding]
-    }
-}
-set deepest [tcl::mathfunc::max {*}[dict values $tree_nets]]
-for {set level $deepest} {$level >= 0} {incr level -1} {
-    estimate_parasitics -placement
-    set latest_memo {}
-    set padded 0
-    dict for {net children} $tree_children {
-        if {[dict get $tree_nets $net] != $level || [llength $children] < 2} {
-            continue
-        }
-        set arrivals [lmap child $children {latest_below $child}]
-        set target [tcl::mathfunc::max {*}$arrivals]
-        foreach child $children arrival $arrivals {
-            set gap [expr {$target - $arrival}]
-            if {$gap > $clock_balance_tolerance} {
-                set count [expr {max(1, int($gap / $clock_balance_step))}]
-                pad_input $child $count clock_balance_[incr padding]
-                incr padded $count
-            }
-        }
-    }
-    puts "clock balance: level $level, $padded delay buffers"
-}
-detailed_placement
-estimate_parasitics -placement
-set latest_memo {}
-puts [format "clock balance: latest clk_dsp %.1f, clk_est %.1f, clk_ctl %.1f ps" \
-    [latest_below [lindex $roots 0]] [latest_below [lindex $roots 2]] [latest_below [lindex $roots 4]]]
 
 # SCAN CHAINS BY LEAF
 # Each chain is stitched again in the order of its flops' clock leaves, so that most
@@ -518,11 +399,10 @@ dict for {inst root_net} $macro_clocks {
     set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     set candidates {}
     foreach entry $arrivals {
-        foreach tap [tree_taps [lindex $entry 0] $root_net] {
+        # no tap above the middle of the register's chain of buffers
+        set chain [tree_taps [lindex $entry 0] $root_net]
+        foreach tap [lrange $chain 0 [expr {([llength $chain] + 1) / 2 - 1}]] {
             lassign $tap net tap_arrival x y
-            if {[dict exists $tree_nets $net] && [dict get $tree_nets $net] <= $clock_upper_levels} {
-                continue
-            }
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
             if {$promised >= $macro_lead_low} {

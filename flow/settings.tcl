@@ -53,31 +53,11 @@ set clock_max_slew 65
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 
-# Designed trees: leaf buffers over clusters of 32 registers within 50 um, levels of up
-# to 12 buffers over the leaf drivers, repeaters on every way longer than the span limit,
-# and the root's and the first level's nets on M6 and M7 at double width and spacing.
 # Bank gates are cloned into leaf gates of at most 32 registers within 50 um, each a
-# strong gate by its cluster; the divider gates are sized up.
-set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
-set clock_node_buffer BUFx16f_ASAP7_75t_SL
-set clock_top_buffer BUFx16f_ASAP7_75t_SL
-set clock_top_span 120.0
-set clock_fanout 12
-set clock_leaf_span 30.0
-# A driver of the trees sees at most 70 fF of wire and inputs, counted at 0.15 fF/um of
-# M6/M7 wire and 2.3 fF an input.
-set clock_load_limit 70.0
-set clock_wire_ff_per_um 0.15
-set clock_input_ff 2.3
-set clock_upper_levels 2
+# strong gate by its cluster.
 set clock_gate_leaf_cell ICGx8DC_ASAP7_75t_SL
 set clock_gate_leaf_size 32
 set clock_gate_leaf_diameter 50.0
-set clock_divider_gate_cell ICGx8DC_ASAP7_75t_SL
-# Branches more than 10 ps early take a delay buffer for each 25 ps of the gap.
-set clock_balance_tolerance 10.0
-set clock_balance_step 25.0
-set clock_balance_buffer BUFx4_ASAP7_75t_SL
 
 # REPAIR AFTER THE TREE
 # Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps
