@@ -566,26 +566,33 @@ set handoff_lead 20.0
 set handoff_window 40.0
 
 set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
-set groups {}
-foreach pin [get_pins -hierarchical $capture_pattern] {
-    set register [odb_inst [file dirname [get_full_name $pin]]]
-    set iterm [$register findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
-}
 
-# One clock buffer for the capture registers of each leaf net, at their centre. Each
-# capture register is held against its own read register (capture_data[i] against
+# One clock buffer for the capture registers whose read registers share a leaf driver.
+# Each capture register is held against its own read register (capture_data[i] against
 # pair_data[i]), and the buffer takes the latest tap at which no register of its group
-# comes after its partner.
+# comes after its partner. The buffer stands by the tap, so that the tree's own loads on
+# the tap net keep their timing, and its own net runs to the capture registers.
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
     dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
         [get_full_name $pin]
 }
 
-proc partner_arrival {iterm} {
+proc partner_pin {iterm} {
     set name [string map {\\ ""} [regsub {\$.*$} [plain_name [[$iterm getInst] getName]] ""]]
-    pin_arrival [dict get $::read_pins [string map {/capture_ /pair_} $name]]
+    dict get $::read_pins [string map {/capture_ /pair_} $name]
+}
+
+proc partner_arrival {iterm} {
+    pin_arrival [partner_pin $iterm]
+}
+
+set groups {}
+foreach pin [get_pins -hierarchical $capture_pattern] {
+    set register [odb_inst [file dirname [get_full_name $pin]]]
+    set iterm [$register findITerm CLK]
+    set partner [odb_inst [file dirname [partner_pin $iterm]]]
+    dict lappend groups [[[$partner findITerm CLK] getNet] getName] $iterm
 }
 
 proc group_arrivals {iterms} {
@@ -640,10 +647,11 @@ foreach {leaf iterms} $groups {
         $iterm connect $capture_net
     }
     foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-        lassign $tap net tap_arrival
+        lassign $tap net tap_arrival tap_x tap_y
         set input [$capture_buffer findITerm A]
         $input disconnect
         $input connect $net
+        $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
         estimate_parasitics -placement
         if {[lindex [group_arrivals $iterms] 0] >= 0} {
             break
@@ -661,7 +669,7 @@ foreach {leaf iterms} $groups {
         estimate_parasitics -placement
     }
     lassign [group_arrivals $iterms] lead lag
-    puts [format "readout handoff: %2d capture registers from %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
+    puts [format "readout handoff: %2d capture registers of read leaf %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
         [llength $iterms] $leaf $tap_arrival [$net getName] $lead $lag]
     incr index
 }

@@ -85,6 +85,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # the ECO had met its margin.
 set eco_setup_margin 0
 set eco_hold_margin 12
+# Ends behind input ports keep 20 ps, and ends left short take this delay buffer.
+set eco_port_hold_margin 20
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # TARGETS
 set utilization_target 52.0
