@@ -96,8 +96,15 @@ for {set round 0} {$round < 3} {incr round} {
         if {[get_property $end slack_max] < $eco_setup_margin + 50.0} {
             continue
         }
-        insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $end] \
-            -buffer_name eco_hold_${round}_$padded -net_name eco_hold_${round}_$padded
+        # A handoff net takes no cell: the repair refuses it, and the end stays as it is.
+        if {[catch {insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $end] \
+                        -buffer_name eco_hold_${round}_$padded -net_name eco_hold_${round}_$padded} \
+                 message]} {
+            if {![string match *RSZ-3017* $message]} {
+                error $message
+            }
+            continue
+        }
         incr padded
     }
     incr mended $padded
