@@ -154,8 +154,6 @@ $(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
 endef
 
 $(eval $(call layout_stage,cts,$(PLACE_DB),clock,constraints/func.sdc))
-# The clock stage also sources the designed trees' procedures.
-$(STAMPS)/cts: flow/clock_top.tcl
 $(eval $(call layout_stage,groute,$(CTS_DB),global_route,constraints/func.sdc))
 $(eval $(call layout_stage,route,$(GROUTE_DB),detail_route,constraints/func.sdc))
 $(eval $(call layout_stage,eco_shift,$(ROUTE_DB),eco,constraints/shift.sdc))

@@ -162,151 +162,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates: $bank_gates bank gates cloned into [llength $leaf_gates] leaf gates"
-set leaf_gate_set {}
-foreach gate $leaf_gates {
-    dict set leaf_gate_set $gate 1
-}
 detailed_placement
 estimate_parasitics -placement
 
-# DESIGNED TREES
-# Each related clock has a tree of its own, built to the plan's insertion budget: the
-# clk_dsp root buffer stands at the port, and the two divider gates, sized up, stand
-# beside it on its net. Below each root, leaf buffers drive clusters of the registers
-# that the clock clocks directly, and the leaf gates drive theirs. A trunk runs to the
-# centre of the leaf drivers, and an H-tree of strong buffers from there drives them,
-# each node beside the leaf driver nearest the centre of its part. No wire is longer than
-# the span limit; the trunk's and the first levels' nets take M6 and M7 at double width
-# and spacing.
-source [file join [file dirname [info script]] clock_top.tcl]
-set port_net [[$block findBTerm clk_dsp] getNet]
-set port_box [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-
-set root [new_buffer $clock_root_buffer clock_dsp_root $port_x $port_y]
-set loads {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        lappend loads $iterm
-    }
-}
-[$root findITerm A] connect $port_net
-set divider_master [[ord::get_db] findMaster $clock_divider_gate_cell]
-set roots [list clk_dsp [output_net $root] dsp]
-foreach iterm $loads {
-    set name [plain_name [[$iterm getInst] getName]]
-    if {$name ni $divider_gates} {
-        $iterm connect [output_net $root]
-    }
-}
-foreach gate_name $divider_gates clock {clk_est clk_ctl} tag {est ctl} {
-    set gate [odb_inst $gate_name]
-    $gate swapMaster $divider_master
-    $gate setLocation $port_x $port_y
-    lappend roots $clock [[$gate findITerm GCLK] getNet] $tag
-}
-foreach {clock net tag} $roots {
-    puts "clock tree: $clock, [build_tree $net $port_x $port_y $tag] leaf drivers"
-}
-foreach gate_name $divider_gates {
-    [[odb_inst $gate_name] findITerm CLK] connect [output_net $root]
-}
-
-create_ndr -name clock_top_rule -width {M6:M7 *2} -spacing {M6:M7 *2}
-set upper_nets {}
-dict for {net level} $tree_nets {
-    if {$level <= $clock_upper_levels} {
-        assign_ndr -ndr clock_top_rule -net [$net getName]
-        lappend upper_nets [plain_name [$net getName]]
-    }
-}
-set_net_routing -layers M6-M7 [get_nets $upper_nets]
-detailed_placement
+# CLOCK TREES
+# One build from the clk_dsp port. The divided clocks leave their clock gates on the
+# clk_dsp tree, and the builder balances the gated branches against the root's own, so all
+# three trees end at one insertion delay. The leaf gates count as leaf drivers.
+set_cts_config -leaf_gates [lmap gate $leaf_gates {plain_name [$gate getName]}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
-puts "clock tree: [dict size $tree_nets] tree nets, [llength $upper_nets] of them on M6 and M7"
-
-# The fe_clk tree, with the FIFO's entry gates, comes from the builder.
-set builder_nets [list [plain_name [$fe_clk_net getName]]]
-foreach iterm [$fe_clk_net getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend builder_nets [plain_name [[[[$iterm getInst] findITerm GCLK] getNet] getName]]
-    }
-}
-clock_tree_synthesis -clk_nets [get_nets $builder_nets] -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers -no_inverters -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-
-# The clock of a leaf driver, from the root net above it.
-set root_clock {}
-foreach {clock net tag} $roots {
-    dict set root_clock $net $clock
-}
-set clock_memo {}
-proc clock_of_net {net} {
-    global root_clock clock_memo
-    if {[dict exists $root_clock $net]} {
-        return [dict get $root_clock $net]
-    }
-    if {![dict exists $clock_memo $net]} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            error "no clock root above [$net getName]"
-        }
-        dict set clock_memo $net [clock_of_net [[$driver findITerm A] getNet]]
-    }
-    dict get $clock_memo $net
-}
-
-proc clock_of_driver {input} {
-    clock_of_net [$input getNet]
-}
-
-# BALANCE
-# Each leaf driver whose latest register comes more than the tolerance before the latest
-# register of its clock takes delay buffers at its input, one for each step of the gap
-# beyond the tolerance, so that no driver comes after the latest.
-set latest_memo {}
-set drivers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {[string match clock_*_leaf_* $name] || [dict exists $leaf_gate_set $inst]} {
-        set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        lappend drivers $input
-    }
-}
-set by_clock {}
-foreach input $drivers {
-    set latest [latest_below $input]
-    set clock [clock_of_driver $input]
-    if {![dict exists $by_clock $clock] || $latest > [dict get $by_clock $clock]} {
-        dict set by_clock $clock $latest
-    }
-}
-set padded 0
-foreach input $drivers {
-    set gap [expr {[dict get $by_clock [clock_of_driver $input]] - [latest_below $input]}]
-    set count [expr {int(($gap - $clock_balance_tolerance) / $clock_balance_step)}]
-    if {$count > 0} {
-        lassign [centre_of [$input getInst]] x y
-        set pin "[plain_name [[$input getInst] getName]]/[[$input getMTerm] getName]"
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $clock_balance_buffer -load_pins [list [get_pins $pin]] \
-                -location [list $x $y] -buffer_name clock_balance_${padded} \
-                -net_name clock_balance_${padded}
-            incr padded
-        }
-    }
-}
-detailed_placement
-estimate_parasitics -placement
-puts [format "clock balance: %d delay buffers, latest clk_dsp %.1f, clk_est %.1f, clk_ctl %.1f ps" \
-    $padded [dict get $by_clock clk_dsp] [dict get $by_clock clk_est] [dict get $by_clock clk_ctl]]
 
 # SCAN CHAINS BY LEAF
 # Each chain is stitched again in the order of its flops' clock leaves, so that most
@@ -502,9 +369,9 @@ set macro_lead_high 40.0
 set tap_delay 15.0
 set wire_delay 0.3
 set tap_tries 8
-set tap_buffer BUFx12f_ASAP7_75t_SL
+set tap_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
-set capture_buffer_cell BUFx8_ASAP7_75t_SL
+set capture_buffer_cell BUFx12f_ASAP7_75t_SL
 set macro_leads {}
 dict for {inst root_net} $macro_clocks {
     set name [plain_name [$inst getName]]
@@ -530,26 +397,17 @@ dict for {inst root_net} $macro_clocks {
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    # No tap on the port, the trunk or the first level; the middle level and below first,
-    # and the first level's nets only where they give no tap early enough.
     set candidates {}
-    foreach lowest [list $clock_macro_tap_level 1] {
-        foreach entry $arrivals {
-            foreach tap [tree_taps [lindex $entry 0] $root_net] {
-                lassign $tap net tap_arrival x y
-                if {$net eq $root_net
-                        || ([dict exists $tree_nets $net] && [dict get $tree_nets $net] < $lowest)} {
-                    continue
-                }
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
-                if {$promised >= $macro_lead_low} {
-                    dict set candidates $net [list {*}$tap $promised]
-                }
+    foreach entry $arrivals {
+        # no tap above the middle of the register's chain of buffers
+        set chain [tree_taps [lindex $entry 0] $root_net]
+        foreach tap [lrange $chain 0 [expr {([llength $chain] + 1) / 2 - 1}]] {
+            lassign $tap net tap_arrival x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
+            if {$promised >= $macro_lead_low} {
+                dict set candidates $net [list {*}$tap $promised]
             }
-        }
-        if {[dict size $candidates]} {
-            break
         }
     }
     if {![dict size $candidates]} {
@@ -706,16 +564,15 @@ set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
 set handoff_lead 20.0
 set handoff_window 40.0
-set handoff_group_diameter 30.0
 
 set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
 
 # One clock buffer for the capture registers whose read registers share a leaf driver.
 # Each capture register is held against its own read register (capture_data[i] against
 # pair_data[i]), and the buffer takes the latest tap at which no register of its group
-# comes after its partner. A group is split where its registers lie over 30 um apart. The
-# buffer stands at the group's centre and takes the tap through a small buffer beside the
-# tap, so that the tree's own loads on the tap net keep their timing.
+# comes after its partner. The buffer stands by the tap, so that the tree's own loads on
+# the tap net keep their timing, and its own net runs to the capture registers. It is a
+# BUFx12f, since a BUFx8 there left 84 ps of slew at a capture register (run r20).
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
     dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
@@ -731,20 +588,12 @@ proc partner_arrival {iterm} {
     pin_arrival [partner_pin $iterm]
 }
 
-set by_leaf {}
+set groups {}
 foreach pin [get_pins -hierarchical $capture_pattern] {
     set register [odb_inst [file dirname [get_full_name $pin]]]
     set iterm [$register findITerm CLK]
     set partner [odb_inst [file dirname [partner_pin $iterm]]]
-    dict lappend by_leaf [[[$partner findITerm CLK] getNet] getName] [sink_of $iterm]
-}
-set groups {}
-dict for {leaf sinks} $by_leaf {
-    set part 0
-    foreach cluster [clusters $sinks $clock_cluster_size $handoff_group_diameter] {
-        lappend groups ${leaf}_$part [lmap sink $cluster {lindex $sink 2}]
-        incr part
-    }
+    dict lappend groups [[[$partner findITerm CLK] getNet] getName] $iterm
 }
 
 proc group_arrivals {iterms} {
@@ -757,16 +606,6 @@ proc group_arrivals {iterms} {
         set lag [expr {max($lag, $partner - $arrival)}]
     }
     list $lead $lag
-}
-
-# The feed buffer takes its clock from a tap and stands beside it.
-proc feed_from {feed_buffer tap} {
-    lassign $tap net tap_arrival tap_x tap_y
-    set input [$feed_buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    $feed_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
-    estimate_parasitics -placement
 }
 
 set index 0
@@ -788,7 +627,7 @@ foreach {leaf iterms} $groups {
         foreach tap [tree_taps [$iterm getInst] $est_root] {
             lassign $tap net tap_arrival x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            set promised [expr {$tap_arrival + 2 * $tap_delay + $wire_delay * $distance}]
+            set promised [expr {$tap_arrival + $tap_delay + $wire_delay * $distance}]
             if {$promised <= $target} {
                 dict set candidates $net [list {*}$tap $promised]
             }
@@ -808,28 +647,17 @@ foreach {leaf iterms} $groups {
         $iterm disconnect
         $iterm connect $capture_net
     }
-    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] \
-        readout_feed_buffer_$index]
-    set feed_net [odb::dbNet_create $block readout_feed_$index]
-    [$feed_buffer findITerm Y] connect $feed_net
-    [$capture_buffer findITerm A] connect $feed_net
-    $feed_buffer setPlacementStatus PLACED
-    # Where no tap gives a lead of at least 0, the one that came nearest stays.
-    set best {}
     foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-        feed_from $feed_buffer $tap
-        set lead [lindex [group_arrivals $iterms] 0]
-        if {$best eq "" || $lead > [lindex $best 0]} {
-            set best [list $lead $tap]
-        }
-        if {$lead >= 0} {
+        lassign $tap net tap_arrival tap_x tap_y
+        set input [$capture_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+        estimate_parasitics -placement
+        if {[lindex [group_arrivals $iterms] 0] >= 0} {
             break
         }
     }
-    if {[lindex $best 0] < 0} {
-        feed_from $feed_buffer [lindex $best 1]
-    }
-    lassign [lindex $best 1] net tap_arrival
 
     # Delay buffers after the capture clock buffer close a lead over the window.
     for {set count 0} {$count < 6} {incr count} {

@@ -58,27 +58,6 @@ set clock_cluster_diameter 50
 set clock_gate_leaf_cell ICGx8DC_ASAP7_75t_SL
 set clock_gate_leaf_size 32
 set clock_gate_leaf_diameter 50.0
-# Designed trees, to the plan's insertion budget: leaf buffers over the same clusters as
-# the builder's, an H-tree over the leaf drivers with nodes of up to eight loads (a leaf
-# gate counts twice), strong buffers on the trunk and the first two levels, whose nets
-# take M6 and M7, halves while a part is over 150 um, and repeaters on every way longer
-# than 160 um. The divider gates are
-# sized up. Leaf drivers more than 30 ps early take a delay buffer for each 25 ps beyond.
-set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
-set clock_node_buffer BUFx16f_ASAP7_75t_SL
-set clock_top_buffer BUFx24_ASAP7_75t_SL
-set clock_repeater_buffer BUFx24_ASAP7_75t_SL
-set clock_top_span 220.0
-set clock_halves_above 1000.0
-set clock_quarters_above 50.0
-set clock_fanout 8
-set clock_upper_levels 3
-set clock_divider_gate_cell ICGx8DC_ASAP7_75t_SL
-# Macro clock taps stand on the leaf nets and the tree's levels from the second down.
-set clock_macro_tap_level 2
-set clock_balance_tolerance 30.0
-set clock_balance_step 25.0
-set clock_balance_buffer BUFx4_ASAP7_75t_SL
 
 # REPAIR AFTER THE TREE
 # Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps
