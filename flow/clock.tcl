@@ -659,13 +659,16 @@ foreach {leaf iterms} $groups {
         }
     }
 
-    # Delay buffers after the capture clock buffer close a lead over the window.
+    # Delay buffers ahead of the capture clock buffer close a lead over the window. They
+    # drive the capture buffer's input alone, since a BUFx2 driving the group's registers
+    # took 65 ps and left a group 56 ps late (run r22).
     for {set count 0} {$count < 6} {incr count} {
         lassign [group_arrivals $iterms] lead lag
         if {$lag <= $handoff_window || $lead - 15.0 < 0} {
             break
         }
-        insert_buffer -buffer_cell $delay_buffer -net [get_nets $name] \
+        insert_buffer -buffer_cell $delay_buffer \
+            -load_pins [list [get_pins readout_capture_buffer_$index/A]] \
             -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
         estimate_parasitics -placement
     }
