@@ -470,7 +470,38 @@ The budget ends at 305.3 ps with a last slew of 53.6 ps, 30 ps under its
 to r18) adds three levels, about 130 ps, where a clone adds none, and the
 H-tree's longest way from the port to a corner of the die (434 um) is the
 trunk and three levels, 175 ps. What the built trees reached against this
-budget is in the run records r19 and r20.
+budget is in the run records r19 to r22.
+
+Clock tree structure
+~~~~~~~~~~~~~~~~~~~~
+
+The builder makes one tree from the clk_dsp port, with the divider gates on it,
+over leaf drivers that the flow sets up first (``flow/clock.tcl``). fe_clk has
+a tree of its own.
+
+- Bank clock gates. Every clock gate of clk_dsp, clk_est and clk_ctl other than
+  the two divider gates is cloned for each cluster of up to 32 of its
+  registers within 50 um. Each clone is an ICGx8DC by its cluster, shares the
+  gate's enable, test enable (``scan_en``) and clock, and drives its registers
+  directly. The builder takes the clones as leaf gates, so a gated register
+  has no tree of its own behind its gate. The FIFO's entry gates on fe_clk stay
+  single.
+- Macro clock taps. A macro takes its clock through a BUFx4 beside a tap on
+  the lower half of the chain of buffers above one of its driving registers,
+  30 to 40 ps ahead of the earliest of them, so no macro hangs on the upper
+  levels of the tree.
+- Readout handoff. The capture registers are grouped by the leaf gate of their
+  read registers, so that each group follows one read clock. Each group's
+  capture clock buffer (BUFx12f) stands beside its tap on the clk_est tree,
+  so the tap net carries no long stub, and drives the group's registers.
+- Scan. The clones hold open in shift mode like the gate they copy, and the
+  chains are restitched by leaf driver after the tree.
+
+A designed tree to the budget above (a trunk and an H-tree of BUFx24 over
+leaf buffers and the clones, run r21) reached 335.5 ps at placement but 404.4
+ps routed, because its long upper nets came out 1.3 to 1.7 times slower than
+their estimate. It was not kept, and the budget is not met by the kept tree
+(run r22).
 
 Resets
 ------
@@ -836,3 +867,11 @@ that row's voltage, not under a pad. The rails' worst points are clock
 buffers on the die's south and north rows (10.6 mV on VDD, 8.1 mV on VSS),
 1.51% and 1.16% of the supply against 3%. On the layout of run r18 sign-off reads
 8.9 mV (1.27%) on VDD and 7.8 mV (1.11%) on VSS, at 148.8 mW.
+
+Every drop figure in this section comes from the sign-off command's own ir
+check: the r12 column from ``--only ir,grid,routing,macros`` on that run's
+layout, and the r18 figures from its whole sign-off run. The trials that led
+to the r12 grid were judged with a replay of sign-off's analysis outside the
+command, so their figures (run r12's record) decide nothing. A grid trial is
+judged with ``signoff run signoff/channelbill.toml --only ir --out FOLDER`` on
+the trial's layout.

@@ -215,11 +215,23 @@ Voltage maps of r12 (drop from 0 to 21 mV, the limit):
 
 .. image:: r12_ir_after.png
 
-The maps were drawn from the run's own analysis scripts (``ir/VDD.tcl`` and
-``ir/VSS.tcl`` of the run folder). flow/ir_maps.tcl replays one of them in the
-viewer's GUI mode, offscreen, with ``IR_SCRIPT``, ``LAYERS`` and ``MAPS`` set, and
-dumps the drop on each layer in 2 um squares. scripts/voltage_map.py then draws
-the panels (``--scale`` in mV). Squares without a grid node stay white.
+The maps were drawn by replaying the run's own analysis scripts (``ir/VDD.tcl``
+and ``ir/VSS.tcl`` of the sign-off folder) in the viewer and dumping the drop per
+layer. That replay, like the trials before the layout run, re-ran a copy of
+sign-off's analysis outside the sign-off command, which the project no longer
+does, and its scripts were removed (release 1.1). The pictures stay as the
+record of this run only.
+
+Which figures come from which run:
+
+- 5.3%, 11.7%, 2.8%, 1.4% and 1.6% (the trials before the layout run) come from
+  replays of sign-off's analysis on a rebuilt r11 database, not from the
+  sign-off command, and decide nothing.
+- 6.9% / 13.4% (r11) and the r12 figures in the excerpts above come from
+  ``signoff run signoff/channelbill.toml --only ir,grid,routing,macros`` on the
+  layout of each run.
+- The drop figures of the releases come from the whole sign-off run of each
+  release (runs r18 and r22).
 
 What failed or went unchecked
 -----------------------------
