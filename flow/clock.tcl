@@ -564,15 +564,18 @@ set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
 set handoff_lead 20.0
 set handoff_window 40.0
+set handoff_group_diameter 30.0
+set feed_buffer_cell BUFx12f_ASAP7_75t_SL
 
 set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
 
 # One clock buffer for the capture registers whose read registers share a leaf driver.
 # Each capture register is held against its own read register (capture_data[i] against
 # pair_data[i]), and the buffer takes the latest tap at which no register of its group
-# comes after its partner. The buffer stands by the tap, so that the tree's own loads on
-# the tap net keep their timing, and its own net runs to the capture registers. It is a
-# BUFx12f, since a BUFx8 there left 84 ps of slew at a capture register (run r20).
+# comes after its partner. A group is split where its registers lie over 30 um apart. The
+# buffer stands at the group's centre and takes the tap through a small buffer beside the
+# tap, so that the tree's own loads on the tap net keep their timing. A capture buffer by
+# a far tap left 90 ps of clock slew at its registers (runs r20 and r23).
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
     dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
@@ -588,12 +591,20 @@ proc partner_arrival {iterm} {
     pin_arrival [partner_pin $iterm]
 }
 
-set groups {}
+set by_leaf {}
 foreach pin [get_pins -hierarchical $capture_pattern] {
     set register [odb_inst [file dirname [get_full_name $pin]]]
     set iterm [$register findITerm CLK]
     set partner [odb_inst [file dirname [partner_pin $iterm]]]
-    dict lappend groups [[[$partner findITerm CLK] getNet] getName] $iterm
+    dict lappend by_leaf [[[$partner findITerm CLK] getNet] getName] [sink_of $iterm]
+}
+set groups {}
+dict for {leaf sinks} $by_leaf {
+    set part 0
+    foreach cluster [clusters $sinks $clock_cluster_size $handoff_group_diameter] {
+        lappend groups ${leaf}_$part [lmap sink $cluster {lindex $sink 2}]
+        incr part
+    }
 }
 
 proc group_arrivals {iterms} {
@@ -606,6 +617,16 @@ proc group_arrivals {iterms} {
         set lag [expr {max($lag, $partner - $arrival)}]
     }
     list $lead $lag
+}
+
+# The feed buffer takes its clock from a tap and stands beside it.
+proc feed_from {feed_buffer tap} {
+    lassign $tap net tap_arrival tap_x tap_y
+    set input [$feed_buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $feed_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+    estimate_parasitics -placement
 }
 
 set index 0
@@ -627,7 +648,7 @@ foreach {leaf iterms} $groups {
         foreach tap [tree_taps [$iterm getInst] $est_root] {
             lassign $tap net tap_arrival x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            set promised [expr {$tap_arrival + $tap_delay + $wire_delay * $distance}]
+            set promised [expr {$tap_arrival + 2 * $tap_delay + $wire_delay * $distance}]
             if {$promised <= $target} {
                 dict set candidates $net [list {*}$tap $promised]
             }
@@ -647,17 +668,28 @@ foreach {leaf iterms} $groups {
         $iterm disconnect
         $iterm connect $capture_net
     }
+    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer_cell] \
+        readout_feed_buffer_$index]
+    set feed_net [odb::dbNet_create $block readout_feed_$index]
+    [$feed_buffer findITerm Y] connect $feed_net
+    [$capture_buffer findITerm A] connect $feed_net
+    $feed_buffer setPlacementStatus PLACED
+    # Where no tap gives a lead of at least 0, the one that came nearest stays.
+    set best {}
     foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-        lassign $tap net tap_arrival tap_x tap_y
-        set input [$capture_buffer findITerm A]
-        $input disconnect
-        $input connect $net
-        $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
-        estimate_parasitics -placement
-        if {[lindex [group_arrivals $iterms] 0] >= 0} {
+        feed_from $feed_buffer $tap
+        set lead [lindex [group_arrivals $iterms] 0]
+        if {$best eq "" || $lead > [lindex $best 0]} {
+            set best [list $lead $tap]
+        }
+        if {$lead >= 0} {
             break
         }
     }
+    if {[lindex $best 0] < 0} {
+        feed_from $feed_buffer [lindex $best 1]
+    }
+    lassign [lindex $best 1] net tap_arrival
 
     # Delay buffers ahead of the capture clock buffer close a lead over the window. They
     # drive the capture buffer's input alone, since a BUFx2 driving the group's registers
