@@ -689,6 +689,37 @@ foreach {leaf iterms} $groups {
     if {[lindex $best 0] < 0} {
         feed_from $feed_buffer [lindex $best 1]
     }
+
+    # Where no tap leads through the feed buffer, the capture buffer itself stands by the
+    # tap that leads best, without the feed buffer, as in run r20: a group of two by a far
+    # tap was 13.8 ps late through the feed.
+    if {[lindex $best 0] < 0} {
+        set input [$capture_buffer findITerm A]
+        $input disconnect
+        odb::dbInst_destroy $feed_buffer
+        odb::dbNet_destroy $feed_net
+        set direct {}
+        foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
+            lassign $tap tap_net tap_arrival tap_x tap_y
+            $input disconnect
+            $input connect $tap_net
+            $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+            estimate_parasitics -placement
+            set lead [lindex [group_arrivals $iterms] 0]
+            if {$direct eq "" || $lead > [lindex $direct 0]} {
+                set direct [list $lead $tap]
+            }
+            if {$lead >= 0} {
+                break
+            }
+        }
+        lassign [lindex $direct 1] tap_net tap_arrival tap_x tap_y
+        $input disconnect
+        $input connect $tap_net
+        $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+        estimate_parasitics -placement
+        set best $direct
+    }
     lassign [lindex $best 1] net tap_arrival
 
     # Delay buffers ahead of the capture clock buffer close a lead over the window. They
