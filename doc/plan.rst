@@ -470,38 +470,29 @@ The budget ends at 305.3 ps with a last slew of 53.6 ps, 30 ps under its
 to r18) adds three levels, about 130 ps, where a clone adds none, and the
 H-tree's longest way from the port to a corner of the die (434 um) is the
 trunk and three levels, 175 ps. What the built trees reached against this
-budget is in the run records r19 to r22.
+budget is in the run records r19 to r24.
 
 Clock tree structure
 ~~~~~~~~~~~~~~~~~~~~
 
-The builder makes one tree from the clk_dsp port, with the divider gates on it,
-over leaf drivers that the flow sets up first (``flow/clock.tcl``). fe_clk has
-a tree of its own.
+The flow keeps release 1.0's tree: one build by the builder from the clk_dsp
+port with the divider gates on it, each bank gate with a tree of its own behind
+it, and the macro taps and readout capture buffers of ``flow/clock.tcl``. Its
+latest clk_dsp register is 395.5 ps after the port at SS (run r18).
 
-- Bank clock gates. Every clock gate of clk_dsp, clk_est and clk_ctl other than
-  the two divider gates is cloned for each cluster of up to 32 of its
-  registers within 50 um. Each clone is an ICGx8DC by its cluster, shares the
-  gate's enable, test enable (``scan_en``) and clock, and drives its registers
-  directly. The builder takes the clones as leaf gates, so a gated register
-  has no tree of its own behind its gate. The FIFO's entry gates on fe_clk stay
-  single.
-- Macro clock taps. A macro takes its clock through a BUFx4 beside a tap on
-  the lower half of the chain of buffers above one of its driving registers,
-  30 to 40 ps ahead of the earliest of them, so no macro hangs on the upper
-  levels of the tree.
-- Readout handoff. The capture registers are grouped by the leaf gate of their
-  read registers, so that each group follows one read clock. Each group's
-  capture clock buffer (BUFx12f) stands beside its tap on the clk_est tree,
-  so the tap net carries no long stub, and drives the group's registers.
-- Scan. The clones hold open in shift mode like the gate they copy, and the
-  chains are restitched by leaf driver after the tree.
+Two structures were built against the budget and not kept:
 
-A designed tree to the budget above (a trunk and an H-tree of BUFx24 over
-leaf buffers and the clones, run r21) reached 335.5 ps at placement but 404.4
-ps routed, because its long upper nets came out 1.3 to 1.7 times slower than
-their estimate. It was not kept, and the budget is not met by the kept tree
-(run r22).
+- Cloned bank gates under the builder's tree (runs r20 to r24). Every bank
+  gate of the three related clocks was cloned for each cluster of up to 32 of
+  its registers within 50 um into an ICGx8DC by its cluster, which drives its
+  registers directly. The clones pass equivalence, LVS and the gate-level
+  runs. Run r24 met the insertion limit (349.2 ps at SS), but its readout
+  capture registers missed hold at FF by 2.4 ps, clk_est skew rose to 124.1 ps
+  and one crossing pair to 81.4 ps, because the capture registers must now be
+  clocked far ahead of the rest of clk_est.
+- Designed trees over leaf buffers and the clones (run r21): 335.5 ps at
+  placement, 404.4 ps routed, since the long upper nets came out 1.3 to 1.7
+  times slower than their estimate.
 
 Resets
 ------

@@ -75,101 +75,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_clocks] macro clock pins set aside"
 
-# CLUSTERS
-# A sink is {x y iterm}, its place in database units. Clusters come from halving a list
-# across its longer side at the median until each part holds at most size sinks within
-# diameter um.
-proc sink_of {iterm} {
-    set box [[$iterm getInst] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
-}
-
-proc centroid {sinks} {
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-        incr sum_x [lindex $sink 0]
-        incr sum_y [lindex $sink 1]
-    }
-    list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-}
-
-proc clusters {sinks size diameter} {
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $size && [ord::dbu_to_microns [expr {$width + $height}]] <= $diameter} {
-        return [list $sinks]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    concat [clusters [lrange $sorted 0 $half-1] $size $diameter] \
-        [clusters [lrange $sorted $half end] $size $diameter]
-}
-
-# BANK CLOCK GATES AS LEAVES
-# A bank gate with a tree of its own behind it adds three levels to its registers. Each
-# bank gate of the related clocks is cloned instead for every cluster of its registers,
-# and each clone, a strong gate by the cluster, drives its registers directly and takes
-# the place of a leaf buffer. The clones share the gate's enable, test enable and clock.
-# The divider gates start the divided clocks and stay single; the front-end FIFO's
-# entry gates are on fe_clk, which has no insertion target, and keep the builder's trees.
-set divider_gates {u_clock_control/u_est_gate/u_icg u_clock_control/u_ctl_gate/u_icg}
-set fe_clk_net [[$block findBTerm fe_clk] getNet]
-set gate_master [[ord::get_db] findMaster $clock_gate_leaf_cell]
-set leaf_gates {}
-set bank_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]
-        || [plain_name [$inst getName]] in $divider_gates
-        || [[$inst findITerm CLK] getNet] eq $fe_clk_net} {
-        continue
-    }
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {![is_register [[$iterm getInst] getMaster]]} {
-                error "bank gate [plain_name [$inst getName]] drives a cell that is no register"
-            }
-            lappend sinks [sink_of $iterm]
-        }
-    }
-    incr bank_gates
-    set index 0
-    foreach cluster [clusters $sinks $clock_gate_leaf_size $clock_gate_leaf_diameter] {
-        lassign [centroid $cluster] x y
-        if {$index == 0} {
-            set gate $inst
-            $gate swapMaster $gate_master
-        } else {
-            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_leaf_$index"]
-            foreach pin {CLK ENA SE} {
-                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "[$gated_net getName]_leaf_$index"]
-            [$gate findITerm GCLK] connect $net
-            foreach sink $cluster {
-                [lindex $sink 2] disconnect
-                [lindex $sink 2] connect $net
-            }
-        }
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        lappend leaf_gates $gate
-        incr index
-    }
-}
-puts "clock gates: $bank_gates bank gates cloned into [llength $leaf_gates] leaf gates"
-detailed_placement
-estimate_parasitics -placement
-
 # CLOCK TREES
 # One build from the clk_dsp port. The divided clocks leave their clock gates on the
 # clk_dsp tree, and the builder balances the gated branches against the root's own, so all
-# three trees end at one insertion delay. The leaf gates count as leaf drivers.
-set_cts_config -leaf_gates [lmap gate $leaf_gates {plain_name [$gate getName]}]
+# three trees end at one insertion delay.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
@@ -371,7 +280,7 @@ set wire_delay 0.3
 set tap_tries 8
 set tap_buffer BUFx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
-set capture_buffer_cell BUFx12f_ASAP7_75t_SL
+set capture_buffer_cell BUFx8_ASAP7_75t_SL
 set macro_leads {}
 dict for {inst root_net} $macro_clocks {
     set name [plain_name [$inst getName]]
@@ -399,9 +308,7 @@ dict for {inst root_net} $macro_clocks {
     set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     set candidates {}
     foreach entry $arrivals {
-        # no tap above the middle of the register's chain of buffers
-        set chain [tree_taps [lindex $entry 0] $root_net]
-        foreach tap [lrange $chain 0 [expr {([llength $chain] + 1) / 2 - 1}]] {
+        foreach tap [tree_taps [lindex $entry 0] $root_net] {
             lassign $tap net tap_arrival x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
@@ -564,47 +471,28 @@ set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
 set handoff_lead 20.0
 set handoff_window 40.0
-set handoff_group_diameter 30.0
-set feed_buffer_cell BUFx12f_ASAP7_75t_SL
 
 set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
+set groups {}
+foreach pin [get_pins -hierarchical $capture_pattern] {
+    set register [odb_inst [file dirname [get_full_name $pin]]]
+    set iterm [$register findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
 
-# One clock buffer for the capture registers whose read registers share a leaf driver.
-# Each capture register is held against its own read register (capture_data[i] against
+# One clock buffer for the capture registers of each leaf net, at their centre. Each
+# capture register is held against its own read register (capture_data[i] against
 # pair_data[i]), and the buffer takes the latest tap at which no register of its group
-# comes after its partner. A group is split where its registers lie over 30 um apart. The
-# buffer stands at the group's centre and takes the tap through a small buffer beside the
-# tap, so that the tree's own loads on the tap net keep their timing. A capture buffer by
-# a far tap left 90 ps of clock slew at its registers (runs r20 and r23).
+# comes after its partner.
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
     dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
         [get_full_name $pin]
 }
 
-proc partner_pin {iterm} {
-    set name [string map {\\ ""} [regsub {\$.*$} [plain_name [[$iterm getInst] getName]] ""]]
-    dict get $::read_pins [string map {/capture_ /pair_} $name]
-}
-
 proc partner_arrival {iterm} {
-    pin_arrival [partner_pin $iterm]
-}
-
-set by_leaf {}
-foreach pin [get_pins -hierarchical $capture_pattern] {
-    set register [odb_inst [file dirname [get_full_name $pin]]]
-    set iterm [$register findITerm CLK]
-    set partner [odb_inst [file dirname [partner_pin $iterm]]]
-    dict lappend by_leaf [[[$partner findITerm CLK] getNet] getName] [sink_of $iterm]
-}
-set groups {}
-dict for {leaf sinks} $by_leaf {
-    set part 0
-    foreach cluster [clusters $sinks $clock_cluster_size $handoff_group_diameter] {
-        lappend groups ${leaf}_$part [lmap sink $cluster {lindex $sink 2}]
-        incr part
-    }
+    set name [string map {\\ ""} [regsub {\$.*$} [plain_name [[$iterm getInst] getName]] ""]]
+    pin_arrival [dict get $::read_pins [string map {/capture_ /pair_} $name]]
 }
 
 proc group_arrivals {iterms} {
@@ -617,16 +505,6 @@ proc group_arrivals {iterms} {
         set lag [expr {max($lag, $partner - $arrival)}]
     }
     list $lead $lag
-}
-
-# The feed buffer takes its clock from a tap and stands beside it.
-proc feed_from {feed_buffer tap} {
-    lassign $tap net tap_arrival tap_x tap_y
-    set input [$feed_buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    $feed_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
-    estimate_parasitics -placement
 }
 
 set index 0
@@ -648,7 +526,7 @@ foreach {leaf iterms} $groups {
         foreach tap [tree_taps [$iterm getInst] $est_root] {
             lassign $tap net tap_arrival x y
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            set promised [expr {$tap_arrival + 2 * $tap_delay + $wire_delay * $distance}]
+            set promised [expr {$tap_arrival + $tap_delay + $wire_delay * $distance}]
             if {$promised <= $target} {
                 dict set candidates $net [list {*}$tap $promised]
             }
@@ -668,75 +546,29 @@ foreach {leaf iterms} $groups {
         $iterm disconnect
         $iterm connect $capture_net
     }
-    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer_cell] \
-        readout_feed_buffer_$index]
-    set feed_net [odb::dbNet_create $block readout_feed_$index]
-    [$feed_buffer findITerm Y] connect $feed_net
-    [$capture_buffer findITerm A] connect $feed_net
-    $feed_buffer setPlacementStatus PLACED
-    # Where no tap gives a lead of at least 0, the one that came nearest stays.
-    set best {}
     foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-        feed_from $feed_buffer $tap
-        set lead [lindex [group_arrivals $iterms] 0]
-        if {$best eq "" || $lead > [lindex $best 0]} {
-            set best [list $lead $tap]
-        }
-        if {$lead >= 0} {
+        lassign $tap net tap_arrival
+        set input [$capture_buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        if {[lindex [group_arrivals $iterms] 0] >= 0} {
             break
         }
     }
-    if {[lindex $best 0] < 0} {
-        feed_from $feed_buffer [lindex $best 1]
-    }
 
-    # Where no tap leads through the feed buffer, the capture buffer itself stands by the
-    # tap that leads best, without the feed buffer, as in run r20: a group of two by a far
-    # tap was 13.8 ps late through the feed.
-    if {[lindex $best 0] < 0} {
-        set input [$capture_buffer findITerm A]
-        $input disconnect
-        odb::dbInst_destroy $feed_buffer
-        odb::dbNet_destroy $feed_net
-        set direct {}
-        foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-            lassign $tap tap_net tap_arrival tap_x tap_y
-            $input disconnect
-            $input connect $tap_net
-            $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
-            estimate_parasitics -placement
-            set lead [lindex [group_arrivals $iterms] 0]
-            if {$direct eq "" || $lead > [lindex $direct 0]} {
-                set direct [list $lead $tap]
-            }
-            if {$lead >= 0} {
-                break
-            }
-        }
-        lassign [lindex $direct 1] tap_net tap_arrival tap_x tap_y
-        $input disconnect
-        $input connect $tap_net
-        $capture_buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
-        estimate_parasitics -placement
-        set best $direct
-    }
-    lassign [lindex $best 1] net tap_arrival
-
-    # Delay buffers ahead of the capture clock buffer close a lead over the window. They
-    # drive the capture buffer's input alone, since a BUFx2 driving the group's registers
-    # took 65 ps and left a group 56 ps late (run r22).
+    # Delay buffers after the capture clock buffer close a lead over the window.
     for {set count 0} {$count < 6} {incr count} {
         lassign [group_arrivals $iterms] lead lag
         if {$lag <= $handoff_window || $lead - 15.0 < 0} {
             break
         }
-        insert_buffer -buffer_cell $delay_buffer \
-            -load_pins [list [get_pins readout_capture_buffer_$index/A]] \
+        insert_buffer -buffer_cell $delay_buffer -net [get_nets $name] \
             -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
         estimate_parasitics -placement
     }
     lassign [group_arrivals $iterms] lead lag
-    puts [format "readout handoff: %2d capture registers of read leaf %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
+    puts [format "readout handoff: %2d capture registers from %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
         [llength $iterms] $leaf $tap_arrival [$net getName] $lead $lag]
     incr index
 }
