@@ -248,12 +248,13 @@ has a test or a timing check that runs on the design as it stands.
 Review of the cloned clock gates
 --------------------------------
 
-The clock tree of release 1.1 clones the bank gates into leaf gates and, in run
-r21, also carried a designed trunk and H-tree. That structure was reviewed once
-from the requirements and the plan alone, with hand figures from the kit's
-Liberty and the platform's RC settings. The designed tree was not kept (run
-r21), so DR-18, DR-19 and DR-24 concern it alone. The other cases concern the
-cloned gates and the readout handoff, which release 1.1 keeps.
+The clock attempts after release 1.0 cloned the bank gates into leaf gates
+(runs r20 to r24) and, in run r21, also carried a designed trunk and H-tree.
+That structure was reviewed once from the requirements and the plan alone,
+with hand figures from the kit's Liberty and the platform's RC settings. DR-18,
+DR-19 and DR-24 concern the designed tree alone; the others concern the cloned
+gates and the readout handoff. Neither structure is in the flow now, which
+keeps release 1.0's tree, so the outcomes below are those of the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -271,30 +272,29 @@ cloned gates and the readout handoff, which release 1.1 keeps.
        budget's 305.3 ps becomes 325 to 334 ps. The budget rests on SLVT
        clock cells.
      - medium
-     - Not fixed in the budget script. The kept tree is the builder's, which
-       sizes for the slew aim; sign-off's clock-pin slew at TT binds.
-     - sign-off ``clocks`` (slew at TT), run r23
+     - Not fixed in the budget script. The builder's trees size for the slew
+       aim; sign-off's clock-pin slew at TT binds.
+     - sign-off ``clocks`` (slew at TT)
    * - DR-19
      - The designed tree starts the divided clocks one gate after the clk_dsp
        root with no shared trunk, about 60 to 70 ps (clk_est) and 82 ps
        (clk_ctl) later at SS, and crossing pairs reach about 120 ps against 80.
      - high
      - The designed tree was dropped. Its routed crossings read 91.8 ps at SS
-       and 84.1 ps at FF (run r21). The kept tree hangs both divider gates on
-       the builder's tree, which balances them with clk_dsp.
-     - ``make crossing-arrivals`` at SS and FF, run r23
+       and 84.1 ps at FF (run r21). With the builder's tree over the clones the
+       worst pair was 81.4 ps at SS (run r24), since the early capture
+       registers pull clk_est apart.
+     - ``make crossing-arrivals`` at SS and FF
    * - DR-20
      - Readout handoff: a capture clock buffer far from its group, or delay
        cells after it, can leave capture registers behind their read
        registers; an SS lead under about 13 ps leaves FF hold short.
      - high
      - Seen in runs r20 (a far tap gave 84 ps of slew and 0.4 ps short of hold
-       at FF) and r22 (a BUFx2 after the capture buffer left a group 56 ps
-       late). The capture buffer is a BUFx12f beside its tap, and lead-closing
-       delay buffers go ahead of it. The FF floor is not set as a rule; the
-       lead is read at both corners.
-     - ``make clock-advance``, ``make handoff-paths``, sign-off hold at FF,
-       run r23
+       at FF), r22 (a BUFx2 after the capture buffer left a group 56 ps late),
+       r23 (90 ps of slew) and r24 (2.4 ps short of hold at FF with fed
+       buffers). Open: this is why the cloned gates were not kept.
+     - ``make clock-advance``, ``make handoff-paths``, sign-off hold at FF
    * - DR-21
      - Scan shift between leaves of different clones: up to 25 to 30 ps of hold
        delay at FF where a chain passes to a later leaf, more from the early
@@ -311,22 +311,21 @@ cloned gates and the readout handoff, which release 1.1 keeps.
      - low
      - No change; the registers concerned start random anyway and the runs
        reset first.
-     - sign-off ``gatesim`` (24 of 24 from random starts and all ones, runs r20
-       and r23)
+     - sign-off ``gatesim`` (24 of 24 from random starts and all ones, run r20)
    * - DR-23
      - Equivalence: the netlist that CI proves is the placed one, before the
        clones; whether the checker matches several cloned latches to one RTL
        gate is not shown.
      - medium
-     - Sign-off's ``equiv`` and ``rtl`` checks prove the final netlist with the
-       clones (runs r20 and r23). CI still proves only the placed netlist.
+     - Sign-off's ``equiv`` and ``rtl`` checks proved the final netlist with the
+       clones (runs r20, r23 and r24). CI proves only the placed netlist.
      - sign-off ``equiv``, ``rtl``
    * - DR-24
      - Double width on M6 and M7 (0.064 um) is an even multiple of the minimum
        width, which the deck's M6.W.3 and M7.W.3 forbid.
      - high
      - Applied only in run r21's dropped tree, which was not signed off. The
-       kept tree uses the builder's rules, which routed clean.
+       builder's trees use their own rules, which routed clean.
      - sign-off ``drc``
    * - DR-25
      - Enables and test enables now fan out to every clone; the gating check
@@ -338,6 +337,7 @@ cloned gates and the readout handoff, which release 1.1 keeps.
      - Macro advance is set at SS but hold binds at FF, so the macro inputs
        keep hold cells that cost 65 to 87 ps of setup at SS.
      - low
-     - Not changed; the macro inputs keep hold cells. The advances of the kept
-       tree are poorer than release 1.0's (row ``clock-advance``).
+     - Not changed; the macro inputs keep hold cells. Over the clones the
+       advances were poorer than release 1.0's (nine macros under 0 ps, run
+       r24).
      - ``make clock-advance``, sign-off setup at SS

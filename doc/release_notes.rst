@@ -1,5 +1,5 @@
-Channelbill-USP release 1.0
-===========================
+Channelbill-USP release notes
+=============================
 
 What the release holds
 ----------------------
@@ -148,3 +148,42 @@ These pass and stand in no list, but a chip integrator should know them.
   rests on them with a 10% derate (see the integration notes, SRAM views).
 - Power and IR drop rest on the workload run's activity averaged over the
   whole run and on the limits' power per macro, so they are estimates.
+
+After release 1.0
+-----------------
+
+No release followed 1.0. The work after it aimed at the clk_dsp insertion
+delay, at the ports' hold at FF in both modes, and at judging drop trials only
+with the sign-off command. The flow at the head equals release 1.0's, so the
+verdicts above still describe what ``make signoff`` builds.
+
+Clock tree
+    The plan now budgets the insertion level by level from the kit's Liberty
+    (305.3 ps against a 335 ps budget, ``scripts/clock_budget.py``). Cloning
+    every bank gate per register cluster removed the three levels of each
+    gate's own tree. Under the builder's tree the clones pass equivalence, LVS
+    and the gate-level runs, and run r24 reached 349.2 ps at SS. The clones
+    bring the readout's read registers about 50 ps earlier, and the clk_est
+    tree could not clock their capture registers that far ahead: sign-off
+    hold at FF missed by 2.4 ps on the handoff, clk_est skew rose to 124.1 ps
+    and one crossing pair to 81.4 ps. Designed trees over the clones reached
+    335.5 ps at placement but 404.4 ps routed (run r21). Neither was kept; the
+    ``clock-tree`` row gives the figures per level.
+
+Port hold
+    The ECO gained a hold pass per mode with the fast corner alone and delay
+    buffers at ends left short of the margin (20 ps behind input ports). In
+    run r24 no ds_in port was among the five worst hold paths at FF, against
+    +5.2 ps (func) and +2.1 ps (shift) in run r18. It went with the cloned
+    tree and was not signed off on release 1.0's tree, so the flow does not
+    carry it and the thin margins above stand.
+
+Drop trials
+    The replay of sign-off's drop analysis that judged run r12's trials and
+    drew its maps was removed. Every drop figure in the plan comes from the
+    sign-off command's own ir check.
+
+Review
+    The cloned gates and the designed tree were reviewed once from the
+    requirements and the plan alone (``doc/design_review.rst``, DR-18 to
+    DR-26).

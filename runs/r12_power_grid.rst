@@ -219,7 +219,7 @@ The maps were drawn by replaying the run's own analysis scripts (``ir/VDD.tcl``
 and ``ir/VSS.tcl`` of the sign-off folder) in the viewer and dumping the drop per
 layer. That replay, like the trials before the layout run, re-ran a copy of
 sign-off's analysis outside the sign-off command, which the project no longer
-does, and its scripts were removed (release 1.1). The pictures stay as the
+does, and its scripts were removed (commit 4d7f67f). The pictures stay as the
 record of this run only.
 
 Which figures come from which run:
@@ -231,7 +231,7 @@ Which figures come from which run:
   ``signoff run signoff/channelbill.toml --only ir,grid,routing,macros`` on the
   layout of each run.
 - The drop figures of the releases come from the whole sign-off run of each
-  release (runs r18 and r22).
+  release (run r18).
 
 What failed or went unchecked
 -----------------------------

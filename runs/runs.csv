@@ -31,3 +31,11 @@ r17_clean_rebuilds,sign-off,func,22.0,0.0,4.2,,0,15803,3e16741
 r17_clean_rebuilds,sign-off,shift,5125.6,0.0,2.0,,0,15803,3e16741
 r18_signoff_pass,sign-off,func,21.9,0.0,5.2,,0,15805,d4577b4
 r18_signoff_pass,sign-off,shift,5127.5,0.0,2.1,,0,15805,d4577b4
+r19_clock_trials,clock tree (placement estimate),func,,,,,,,10fa41e
+r20_cloned_gates,sign-off,func,52.2,0.0,-0.4,,0,16229,3f9290f
+r20_cloned_gates,sign-off,shift,,0.0,-0.4,,0,16229,3f9290f
+r21_designed_trees,final (own clock checks),func,,,,,,,bd27328
+r23_capture_buffers,sign-off (slack passed; stopped in gatesim),func,,0.0,,,,,4d7f67f
+r23_capture_buffers,sign-off (slack passed; stopped in gatesim),shift,,0.0,,,,,4d7f67f
+r24_cloned_gates_feed,sign-off (timing),func,,0.0,-2.4,,,,7fdd87a
+r24_cloned_gates_feed,sign-off (timing),shift,,0.0,-2.4,,,,7fdd87a
