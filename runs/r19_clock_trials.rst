@@ -1,5 +1,5 @@
 r19: clock tree trials at placement
-==================================
+===================================
 
 Release 1.0 (run r18) reached the latest clk_dsp register 395.5 ps after the port at SS,
 routed and extracted, against the plan's 350 ps. Its latest path had nine levels: the

@@ -1,5 +1,5 @@
 r20: cloned bank gates under the builder's tree, routed and signed off
-=====================================================================
+======================================================================
 
 The trial with the most gain at placement (run r19) went to a full build: every bank
 clock gate of the three related clocks cloned for each cluster of up to 32 registers

@@ -67,7 +67,7 @@ those nets and loaded them further. The same kind of loss stopped run r13's tree
 builder's tree over the same clones lost only 7 ps to routing (run r20), so the designed
 trees were not kept.
 
-An independent review of this structure (``doc/design_review.rst``, DR-18 to DR-25) also
+An independent review of this structure (``doc/design_review.rst``, DR-18 to DR-26) also
 found that the divided clocks start one gate after clk_dsp with no shared trunk, which
 puts 60 to 80 ps between the related clocks, and that double-width wires on M6 and M7
 are widths that the kit's deck does not allow.

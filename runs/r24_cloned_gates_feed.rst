@@ -1,5 +1,5 @@
 r24: cloned gates with fed capture clock buffers
-===============================================
+================================================
 
 Run r24 is a clean clone of commit 7fdd87a built by ``make signoff``: the builder's tree
 over the cloned bank gates (run r20), each readout capture clock buffer at its group's
