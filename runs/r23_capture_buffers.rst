@@ -7,7 +7,7 @@ r20's sign-off on clock slew (84 ps at TT against 60) and on one hold path at FF
 (-0.4 ps). Both were clean clones built by ``make signoff``.
 
 r22 (commit 82f0e56) made each capture buffer a BUFx12f by its tap. At the tree one group
-of 20 capture registers came 56 ps behind its read registers. The lead-closing step had
+of 20 capture registers came 56 ps behind its read registers. The step that delays a group clocked too far ahead had
 put a BUFx2 after the capture buffer, where it drove all 20 registers and took 65 ps.
 The run was stopped after the tree. From commit 4d7f67f the delay buffers go ahead of
 the capture buffer and drive its input alone.

@@ -9,6 +9,12 @@ buffer by the tap as in run r20. The ECO ran its two hold passes with the fast c
 alone after the shift and func passes, and padded hold ends left short of the margin
 (20 ps behind input ports).
 
+The routed layout of r24 (drawn by ``make picture-final``):
+
+.. image:: r24_layout.png
+   :width: 480
+   :alt: routed layout of run r24
+
 Sign-off::
 
     FAIL  slack        34 of 36 items passed

@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
 }
 
 # READOUT HANDOFF
-# The lead of each clk_est capture register over its clk_dsp read bit, and the hold slack
+# The advance of each clk_est capture register over its clk_dsp read bit, and the hold slack
 # at its data pin.
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
