@@ -353,7 +353,7 @@ proc chain_loads {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend loads $iterm
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
                 set earliest [expr {min($earliest, [arrival [get_pins [plain_name [$driver_inst getName]]/CLK]])}]
                 break
             }
-            if {![regexp {^(BUF|INV|HB)} [[$driver_inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver_inst getMaster] getName]]} {
                 break
             }
             set net [[$driver_inst findITerm A] getNet]
