@@ -75,14 +75,155 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_clocks] macro clock pins set aside"
 
+# CLUSTERS
+# A sink is {x y iterm}, its place in database units. Clusters come from halving a list
+# across its longer side at the median until each part holds at most size sinks within
+# diameter um.
+proc sink_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+}
+
+proc centroid {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+    }
+    list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+proc clusters {sinks size diameter} {
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $size && [ord::dbu_to_microns [expr {$width + $height}]] <= $diameter} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [clusters [lrange $sorted 0 $half-1] $size $diameter] \
+        [clusters [lrange $sorted $half end] $size $diameter]
+}
+
+# BANK CLOCK GATES AS LEAVES
+# A bank gate with a tree of its own behind it adds three levels to its registers. Each
+# bank gate of the related clocks is cloned instead for every cluster of its registers,
+# and each clone, a strong gate by the cluster, drives its registers directly and takes
+# the place of a leaf buffer. The clones share the gate's enable, test enable and clock.
+# The divider gates start the divided clocks and stay single; the front-end FIFO's
+# entry gates are on fe_clk, which has no insertion target, and keep the builder's trees.
+set divider_gates {u_clock_control/u_est_gate/u_icg u_clock_control/u_ctl_gate/u_icg}
+set fe_clk_net [[$block findBTerm fe_clk] getNet]
+set gate_master [[ord::get_db] findMaster $clock_gate_leaf_cell]
+set leaf_gates {}
+set bank_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]
+        || [plain_name [$inst getName]] in $divider_gates
+        || [[$inst findITerm CLK] getNet] eq $fe_clk_net} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![is_register [[$iterm getInst] getMaster]]} {
+                error "bank gate [plain_name [$inst getName]] drives a cell that is no register"
+            }
+            lappend sinks [sink_of $iterm]
+        }
+    }
+    incr bank_gates
+    set index 0
+    foreach cluster [clusters $sinks $clock_gate_leaf_size $clock_gate_leaf_diameter] {
+        lassign [centroid $cluster] x y
+        if {$index == 0} {
+            set gate $inst
+            $gate swapMaster $gate_master
+        } else {
+            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_leaf_$index"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_leaf_$index"]
+            [$gate findITerm GCLK] connect $net
+            foreach sink $cluster {
+                [lindex $sink 2] disconnect
+                [lindex $sink 2] connect $net
+            }
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend leaf_gates $gate
+        incr index
+    }
+}
+puts "clock gates: $bank_gates bank gates cloned into [llength $leaf_gates] leaf gates"
+set leaf_gate_set {}
+foreach gate $leaf_gates {
+    dict set leaf_gate_set $gate 1
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK TREES
 # One build from the clk_dsp port. The divided clocks leave their clock gates on the
 # clk_dsp tree, and the builder balances the gated branches against the root's own, so all
-# three trees end at one insertion delay.
+# three trees end at one insertion delay. The leaf gates count as leaf drivers.
+set_cts_config -leaf_gates [lmap gate $leaf_gates {plain_name [$gate getName]}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 estimate_parasitics -placement
+
+# CLK_EST AHEAD
+# The builder ends clk_est at clk_dsp's insertion delay. The readout's capture registers
+# in clk_est must lead their clk_dsp read registers, and the read registers' leaf gates
+# leave them among clk_dsp's earliest registers. The clk_est gate therefore takes its
+# clock from the root buffer's own net, one level higher on the clk_dsp tree, which moves
+# the whole domain ahead by that level and keeps its own skew. The gate and the buffer that
+# it drives stand beside the root net's tree buffer, so the root net gains only the gate's
+# pin: joined where the gate was placed, 26 um away, the gate put 7 ps on every clk_dsp
+# register at placement. clk_ctl stays where the builder put it: its crossings with clk_est
+# then differ by the move, within the crossing limit.
+set est_gate_name u_clock_control/u_est_gate/u_icg
+set est_gate [odb_inst $est_gate_name]
+set before [pin_arrival $est_gate_name/CLK]
+set root_buffer ""
+foreach iterm [[[$block findBTerm clk_dsp] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set root_buffer [$iterm getInst]
+    }
+}
+if {$root_buffer eq ""} {
+    error "no root buffer on the clk_dsp port"
+}
+set root_net [[$root_buffer findITerm Y] getNet]
+set first_buffer ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set first_buffer [$iterm getInst]
+    }
+}
+lassign [$first_buffer getLocation] first_x first_y
+set moved_cells [list $est_gate]
+foreach iterm [[[$est_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend moved_cells [$iterm getInst]
+    }
+}
+foreach cell $moved_cells {
+    $cell setLocation $first_x $first_y
+    $cell setPlacementStatus PLACED
+}
+[$est_gate findITerm CLK] disconnect
+[$est_gate findITerm CLK] connect $root_net
+estimate_parasitics -placement
+puts [format "clk_est ahead: %s clocked at %.1f ps, before %.1f ps, beside %s" \
+    $est_gate_name [pin_arrival $est_gate_name/CLK] $before [$first_buffer getName]]
 
 # SCAN CHAINS BY LEAF
 # Each chain is stitched again in the order of its flops' clock leaves, so that most
@@ -219,7 +360,10 @@ puts [format "scan chains: %d flops restitched by leaf, %.1f%% of shift paths wi
 # since the macros need 50 ps of hold, and the early clock gives it without hold buffers on every
 # input. The clock is taken from the tree above that register, at the first buffer input
 # early enough, through a buffer placed by the tap so that the tree's own loads keep their
-# timing. Delay buffers by the macro close the rest of the gap.
+# timing. Delay buffers ahead of the tap buffer close the rest of the gap. A macro that
+# no tap clocks ahead of its earliest register takes a strong tap buffer: a BUFx4 took
+# 86 ps to drive a macro's clock pin 40 um away (trial t6), but strong buffers at every
+# tap loaded the tree and put 15 ps on clk_dsp's insertion (trial t10).
 proc driving_registers {inst} {
     set registers {}
     foreach iterm [$inst getITerms] {
@@ -238,7 +382,7 @@ proc driving_registers {inst} {
                 dict set registers $driver_inst 1
                 break
             }
-            if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
                 break
             }
             set net [[$driver_inst findITerm A] getNet]
@@ -247,9 +391,10 @@ proc driving_registers {inst} {
     dict keys $registers
 }
 
-# Buffer inputs above a register up to the first cell that is no buffer, latest first,
-# each as {net arrival x y}. The list is empty where that cell does not drive root_net's
-# tree, such as the clock gate of a register bank.
+# Buffer and leaf gate inputs above a register up to the first cell that is neither,
+# latest first, each as {net arrival x y}. A leaf gate is passed through, since the tree
+# above it runs free, and a macro beside a bank's registers can take its clock there. The
+# list is empty where that cell does not drive root_net's tree, such as a divider gate.
 proc tree_taps {register root_net} {
     set taps {}
     set net [[$register findITerm CLK] getNet]
@@ -262,13 +407,16 @@ proc tree_taps {register root_net} {
             return {}
         }
         set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} {
+        if {[dict exists $::leaf_gate_set $buffer]} {
+            set input [$buffer findITerm CLK]
+        } elseif {[string match BUF* [[$buffer getMaster] getName]]} {
+            set input [$buffer findITerm A]
+        } else {
             return {}
         }
-        set input [$buffer findITerm A]
         lassign [$buffer getLocation] x y
         set net [$input getNet]
-        lappend taps [list $net [pin_arrival "[plain_name [$buffer getName]]/A"] \
+        lappend taps [list $net [pin_arrival "[plain_name [$buffer getName]]/[[$input getMTerm] getName]"] \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
 }
@@ -279,8 +427,9 @@ set tap_delay 15.0
 set wire_delay 0.3
 set tap_tries 8
 set tap_buffer BUFx4_ASAP7_75t_SL
+set strong_tap_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
-set capture_buffer_cell BUFx8_ASAP7_75t_SL
+set capture_buffer_cell BUFx12f_ASAP7_75t_SL
 set macro_leads {}
 dict for {inst root_net} $macro_clocks {
     set name [plain_name [$inst getName]]
@@ -306,48 +455,68 @@ dict for {inst root_net} $macro_clocks {
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set candidates {}
+    # The taps below the middle of each register's chain of buffers come first, and all
+    # taps of the chains only where none of those clocked the macro ahead of its earliest
+    # driving register: an upper tap loads a net above thousands of registers, and taking
+    # them wherever an advance stayed under 30 ps put 7 ps on clk_dsp's insertion (trial
+    # t7).
+    set lower {}
+    set upper {}
     foreach entry $arrivals {
-        foreach tap [tree_taps [lindex $entry 0] $root_net] {
+        set chain [tree_taps [lindex $entry 0] $root_net]
+        set middle [expr {([llength $chain] + 1) / 2}]
+        set index 0
+        foreach tap $chain {
             lassign $tap net tap_arrival x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
             if {$promised >= $macro_lead_low} {
-                dict set candidates $net [list {*}$tap $promised]
+                if {$index < $middle} {
+                    dict set lower $net [list {*}$tap $promised]
+                } elseif {![dict exists $lower $net]} {
+                    dict set upper $net [list {*}$tap $promised]
+                }
             }
+            incr index
         }
     }
-    if {![dict size $candidates]} {
+    if {![dict size $lower] && ![dict size $upper]} {
         error "no tap early enough for macro $name"
     }
 
     set tap_buffer_inst ""
     set best {}
-    set tries 0
-    foreach tap [lsort -real -increasing -index 4 [dict values $candidates]] {
-        lassign $tap net tap_arrival x y
-        if {$tap_buffer_inst eq ""} {
-            [$inst findITerm clk] connect $net
-            set tap_buffer_inst [odb_inst [insert_buffer -buffer_cell $tap_buffer \
-                -load_pins [list [get_pins $pin]] -location [list $x $y] \
-                -buffer_name clock_tap_buffer_$suffix -net_name clock_tap_$suffix]]
-        } else {
-            set tap_input [$tap_buffer_inst findITerm A]
-            $tap_input disconnect
-            $tap_input connect $net
-            $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    foreach candidates [list $lower $upper] {
+        set tries 0
+        foreach tap [lsort -real -increasing -index 4 [dict values $candidates]] {
+            lassign $tap net tap_arrival x y
+            if {$tap_buffer_inst eq ""} {
+                [$inst findITerm clk] connect $net
+                set tap_buffer_inst [odb_inst [insert_buffer -buffer_cell $tap_buffer \
+                    -load_pins [list [get_pins $pin]] -location [list $x $y] \
+                    -buffer_name clock_tap_buffer_$suffix -net_name clock_tap_$suffix]]
+            } else {
+                set tap_input [$tap_buffer_inst findITerm A]
+                $tap_input disconnect
+                $tap_input connect $net
+                $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            }
+            estimate_parasitics -placement
+            set lead [expr {$earliest - [pin_arrival $pin]}]
+            if {$best eq "" || $lead > [lindex $best 0]} {
+                set best [list $lead $tap]
+            }
+            if {$lead >= $macro_lead_low || [incr tries] >= $tap_tries} {
+                break
+            }
         }
-        estimate_parasitics -placement
-        set lead [expr {$earliest - [pin_arrival $pin]}]
-        if {$best eq "" || $lead > [lindex $best 0]} {
-            set best [list $lead $tap]
-        }
-        if {$lead >= $macro_lead_low || [incr tries] >= $tap_tries} {
+        if {[lindex $best 0] >= 0} {
             break
         }
     }
 
-    # Where no tap gave the advance, the one that came nearest stays.
+    # Where no tap gave the advance, the one that came nearest stays, with a strong tap
+    # buffer if it leaves the macro behind its earliest register.
     if {[lindex $best 0] < $macro_lead_low} {
         lassign [lindex $best 1] net tap_arrival x y
         set tap_input [$tap_buffer_inst findITerm A]
@@ -355,6 +524,10 @@ dict for {inst root_net} $macro_clocks {
         $tap_input connect $net
         $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         estimate_parasitics -placement
+        if {$earliest - [pin_arrival $pin] < 0} {
+            $tap_buffer_inst swapMaster [[ord::get_db] findMaster $strong_tap_buffer]
+            estimate_parasitics -placement
+        }
     }
 
     dict set macro_leads $name [list $earliest $tap_arrival [$net getName] [llength $registers]]
@@ -366,17 +539,132 @@ dict for {name entry} $macro_leads {
     lassign $entry earliest tap_arrival net_name register_count
     set pin "$name/clk"
     set suffix [string map {/ _} $name]
+    # The delay buffers stand ahead of the tap buffer, which keeps driving the macro's pin:
+    # a BUFx2 at the pin itself took 50 ps and left macros behind their registers (trial
+    # t9). A buffer that takes the advance under 30 ps is taken back.
+    set tap_buffer_name [plain_name [[[[[[odb_inst $name] findITerm clk] getNet] getFirstOutput] getInst] getName]]
     for {set count 0} {$count < 8} {incr count} {
         if {$earliest - [pin_arrival $pin] <= $macro_lead_high} {
             break
         }
-        insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $pin]] \
-            -buffer_name clock_lead_buffer_${suffix}_$count -net_name clock_lead_${suffix}_$count
+        set pad [odb_inst [insert_buffer -buffer_cell $delay_buffer \
+            -load_pins [list [get_pins $tap_buffer_name/A]] \
+            -buffer_name clock_lead_buffer_${suffix}_$count -net_name clock_lead_${suffix}_$count]]
         estimate_parasitics -placement
+        if {$earliest - [pin_arrival $pin] < $macro_lead_low} {
+            set input_net [[$pad findITerm A] getNet]
+            set output_net [[$pad findITerm Y] getNet]
+            set tap_input [[odb_inst $tap_buffer_name] findITerm A]
+            $tap_input disconnect
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output_net
+            $tap_input connect $input_net
+            estimate_parasitics -placement
+            break
+        }
     }
     puts [format "macro clock: %-45s lead %6.1f ps, tap %6.1f ps on %s, %d registers" $name \
         [expr {$earliest - [pin_arrival $pin]}] $tap_arrival $net_name $register_count]
 }
+
+# LATE LEAVES
+# The latest clk_dsp registers sit behind a leaf buffer that drives several leaf gates,
+# which the builder sizes for slew rather than delay (52 to 57 ps at that level in run
+# r24). Each round takes the clk_dsp registers later than late_target and steps the
+# buffer above their leaf gate, or their own leaf buffer, up one size in clock_buffers.
+# A round that does not bring the latest register earlier is taken back: a larger buffer
+# loads the level above it, and growing 70 leaf buffers at once put the latest register
+# 2 ps later in a trial. This comes after the macro taps, whose buffers load the tree.
+set late_target 332.0
+set port_net [[$block findBTerm clk_dsp] getNet]
+
+proc on_dsp_tree {net} {
+    global port_net
+    set path {}
+    set result 0
+    while {1} {
+        if {$net eq $port_net} {
+            set result 1
+            break
+        }
+        if {[info exists ::dsp_tree($net)]} {
+            set result $::dsp_tree($net)
+            break
+        }
+        lappend path $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[dict exists $::leaf_gate_set $inst]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    foreach visited $path {
+        set ::dsp_tree($visited) $result
+    }
+    return $result
+}
+
+set dsp_registers {}
+foreach inst [$block getInsts] {
+    if {[is_register [$inst getMaster]] && [on_dsp_tree [[$inst findITerm CLK] getNet]]} {
+        lappend dsp_registers $inst
+    }
+}
+
+# the latest arrival, and the leaf buffers of the registers after late_target with the
+# size that each would step up to
+proc late_leaves {} {
+    global dsp_registers late_target clock_buffers leaf_gate_set
+    set leaf_buffers {}
+    set latest 0
+    foreach inst $dsp_registers {
+        set arrival [pin_arrival "[plain_name [$inst getName]]/CLK"]
+        set latest [expr {max($latest, $arrival)}]
+        if {$arrival <= $late_target} {
+            continue
+        }
+        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        if {[dict exists $leaf_gate_set $leaf]} {
+            set leaf [[[[$leaf findITerm CLK] getNet] getFirstOutput] getInst]
+        }
+        set size [lsearch $clock_buffers [[$leaf getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+            dict set leaf_buffers $leaf [list [[$leaf getMaster] getName] [lindex $clock_buffers $size+1]]
+        }
+    }
+    list $latest $leaf_buffers
+}
+
+set grown 0
+lassign [late_leaves] latest leaf_buffers
+for {set round 0} {$round < 4 && [dict size $leaf_buffers]} {incr round} {
+    dict for {leaf sizes} $leaf_buffers {
+        $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes 1]]
+    }
+    estimate_parasitics -placement
+    lassign [late_leaves] after next_buffers
+    puts [format "late leaves: round %d, %d leaf buffers one size up, latest clk_dsp register %.1f ps, before %.1f ps" \
+        $round [dict size $leaf_buffers] $after $latest]
+    if {$after >= $latest} {
+        dict for {leaf sizes} $leaf_buffers {
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+        }
+        estimate_parasitics -placement
+        puts "late leaves: round $round taken back"
+        break
+    }
+    incr grown [dict size $leaf_buffers]
+    set latest $after
+    set leaf_buffers $next_buffers
+}
+puts [format "late leaves: %d steps up in size, latest clk_dsp register %.1f ps" $grown $latest]
 
 # DIVIDER REGISTERS ON THE BALANCED TREE
 # The builder clocks the divider registers beside its first buffer, far ahead of every
@@ -452,10 +740,15 @@ puts [format "divider registers: %d on %s, %.1f um away, median clk_dsp register
 
 # READOUT HANDOFF
 # The clk_est capture registers of the readout take the clk_dsp read register with no
-# logic between. They must be clocked at the read register or up to 40 ps ahead of it.
-# Their clock comes through buffers of their own from the clk_est tap that brings them
-# about 20 ps ahead of the read register's earliest bit. The read register stays on the
-# tree, and the insertion delay stays as built.
+# logic between, so hold at the shared edge is met by clock arrival alone: each capture
+# register is clocked at least handoff_lead ahead of its own read register
+# (capture_data[i] against pair_data[i]) and at most handoff_window ahead. The capture
+# registers stay on clk_est's balanced leaves. The launch side moves instead: a leaf gate
+# that clocks read registers takes delay buffers ahead of its clock input until its read
+# registers lead their capture registers, so the register pins keep the gate's own slew,
+# and no read register passes read_latest. A capture register that no such delay can
+# serve, or whose read register has no leaf gate, moves to the nearest clk_est leaf that is early enough, within
+# handoff_leaf_distance.
 proc register_arrivals {pattern} {
     set arrivals {}
     foreach pin [get_pins -hierarchical $pattern] {
@@ -470,114 +763,189 @@ proc register_arrivals {pattern} {
 set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
 set handoff_lead 20.0
-set handoff_window 40.0
+set handoff_window 70.0
+set read_latest 338.0
+set handoff_leaf_distance 40.0
+set launch_delay_cells {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 set est_root [[[odb_inst u_clock_control/u_est_gate/u_icg] findITerm GCLK] getNet]
-set groups {}
-foreach pin [get_pins -hierarchical $capture_pattern] {
-    set register [odb_inst [file dirname [get_full_name $pin]]]
-    set iterm [$register findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] $iterm
-}
 
-# One clock buffer for the capture registers of each leaf net, at their centre. Each
-# capture register is held against its own read register (capture_data[i] against
-# pair_data[i]), and the buffer takes the latest tap at which no register of its group
-# comes after its partner.
 set read_pins {}
 foreach pin [get_pins -hierarchical $read_pattern] {
     dict set read_pins [string map {\\ ""} [regsub {\$[^/]*/CLK$} [get_full_name $pin] ""]] \
         [get_full_name $pin]
 }
 
-proc partner_arrival {iterm} {
+proc partner_pin {iterm} {
     set name [string map {\\ ""} [regsub {\$.*$} [plain_name [[$iterm getInst] getName]] ""]]
-    pin_arrival [dict get $::read_pins [string map {/capture_ /pair_} $name]]
+    dict get $::read_pins [string map {/capture_ /pair_} $name]
 }
 
-proc group_arrivals {iterms} {
-    set lead 1e9
-    set lag -1e9
-    foreach iterm $iterms {
-        set arrival [pin_arrival "[plain_name [[$iterm getInst] getName]]/CLK"]
-        set partner [partner_arrival $iterm]
-        set lead [expr {min($lead, $partner - $arrival)}]
-        set lag [expr {max($lag, $partner - $arrival)}]
-    }
-    list $lead $lag
+proc clock_pin_of {inst} {
+    return "[plain_name [$inst getName]]/CLK"
 }
 
-set index 0
-foreach {leaf iterms} $groups {
-    set sum_x 0
-    set sum_y 0
-    set partner_early 1e9
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        set partner_early [expr {min($partner_early, [partner_arrival $iterm])}]
+# capture registers and, for each leaf gate of read registers, the capture registers that
+# its read registers feed
+set captures {}
+set by_gate {}
+foreach pin [get_pins -hierarchical $capture_pattern] {
+    set register [odb_inst [file dirname [get_full_name $pin]]]
+    set iterm [$register findITerm CLK]
+    set partner [odb_inst [file dirname [partner_pin $iterm]]]
+    set gate [[[$partner findITerm CLK] getNet] getFirstOutput]
+    if {$gate ne "NULL" && [dict exists $leaf_gate_set [$gate getInst]]} {
+        dict lappend by_gate [$gate getInst] [list $register $partner]
     }
-    set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]]
-    set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]
-    set target [expr {$partner_early - $handoff_lead}]
-    set candidates {}
-    foreach iterm $iterms {
-        foreach tap [tree_taps [$iterm getInst] $est_root] {
-            lassign $tap net tap_arrival x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            set promised [expr {$tap_arrival + $tap_delay + $wire_delay * $distance}]
-            if {$promised <= $target} {
-                dict set candidates $net [list {*}$tap $promised]
-            }
+    lappend captures [list $register $partner]
+}
+
+proc pair_leads {pairs} {
+    set low 1e9
+    set high -1e9
+    foreach pair $pairs {
+        lassign $pair capture read
+        set lead [expr {[pin_arrival [clock_pin_of $read]] - [pin_arrival [clock_pin_of $capture]]}]
+        set low [expr {min($low, $lead)}]
+        set high [expr {max($high, $lead)}]
+    }
+    list $low $high
+}
+
+proc gate_latest {gate} {
+    set latest -1e9
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set latest [expr {max($latest, [pin_arrival [clock_pin_of [$iterm getInst]]])}]
         }
     }
-    if {![dict size $candidates]} {
-        error "no clk_est tap early enough for the readout capture registers on $leaf"
+    return $latest
+}
+
+# LAUNCH DELAY
+# One buffer ahead of a leaf gate's clock input delays its registers by about 10 to 30 ps
+# as its size falls. The sizes are tried from the strongest, and the first whose read
+# registers lead by handoff_lead stays; where none does, the one with the best lead that
+# keeps the gate's registers within read_latest stays, and where none keeps them there,
+# the gate takes no buffer.
+set delayed 0
+dict for {gate pairs} $by_gate {
+    set name [plain_name [$gate getName]]
+    set suffix [string map {/ _} $name]
+    lassign [pair_leads $pairs] low high
+    if {$low >= $handoff_lead} {
+        continue
     }
-    set name readout_capture_clock_$index
-    set capture_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $capture_buffer_cell] \
-        readout_capture_buffer_$index]
-    set capture_net [odb::dbNet_create $block $name]
-    [$capture_buffer findITerm Y] connect $capture_net
-    $capture_buffer setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
-    $capture_buffer setPlacementStatus PLACED
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $capture_net
-    }
-    foreach tap [lsort -real -decreasing -index 4 [dict values $candidates]] {
-        lassign $tap net tap_arrival
-        set input [$capture_buffer findITerm A]
-        $input disconnect
-        $input connect $net
+    lassign [$gate getLocation] gate_x gate_y
+    set buffer [odb_inst [insert_buffer -buffer_cell [lindex $launch_delay_cells 0] \
+        -load_pins [list [get_pins $name/CLK]] \
+        -buffer_name launch_delay_$suffix -net_name launch_delay_$suffix \
+        -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]]]
+    set best ""
+    foreach cell $launch_delay_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        if {[lindex [group_arrivals $iterms] 0] >= 0} {
+        lassign [pair_leads $pairs] low high
+        set latest [gate_latest $gate]
+        if {$latest <= $read_latest && ($best eq "" || $low > [lindex $best 1])} {
+            set best [list $cell $low $latest]
+        }
+        if {$low >= $handoff_lead && $latest <= $read_latest} {
             break
         }
     }
-
-    # Delay buffers after the capture clock buffer close a lead over the window.
-    for {set count 0} {$count < 6} {incr count} {
-        lassign [group_arrivals $iterms] lead lag
-        if {$lag <= $handoff_window || $lead - 15.0 < 0} {
-            break
-        }
-        insert_buffer -buffer_cell $delay_buffer -net [get_nets $name] \
-            -buffer_name ${name}_delay_buffer_$count -net_name ${name}_delay_$count
+    if {$best eq ""} {
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        [$gate findITerm CLK] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        [$gate findITerm CLK] connect $input_net
         estimate_parasitics -placement
+        set cell none
+    } else {
+        set cell [lindex $best 0]
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        incr delayed
     }
-    lassign [group_arrivals $iterms] lead lag
-    puts [format "readout handoff: %2d capture registers from %s, tap %.1f ps on %s, %.1f to %.1f ps ahead" \
-        [llength $iterms] $leaf $tap_arrival [$net getName] $lead $lag]
-    incr index
+    lassign [pair_leads $pairs] low high
+    puts [format "readout launch: %-55s %2d read registers, delay %s, leads %.1f to %.1f ps, latest register %.1f ps" \
+        $name [llength $pairs] $cell $low $high [gate_latest $gate]]
 }
+puts "readout launch: $delayed leaf gates delayed"
+
+# CAPTURE LEAVES
+# clk_est leaf nets: nets that clock clk_est registers and reach the clk_est gate through
+# buffers alone, each with its driver's place and the arrival at one of its registers.
+proc on_est_tree {net} {
+    while {$net ne $::est_root} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+set capture_insts [lmap entry $captures {lindex $entry 0}]
+set est_leaves {}
+foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]] || $inst in $capture_insts} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $est_leaves $net] || ![on_est_tree $net]} {
+        continue
+    }
+    lassign [centre_of [[$net getFirstOutput] getInst]] x y
+    dict set est_leaves $net [list [pin_arrival [clock_pin_of $inst]] $x $y]
+}
+puts "readout capture: [dict size $est_leaves] clk_est leaf nets"
+
+set moved 0
+foreach entry $captures {
+    lassign $entry capture read
+    set read_arrival [pin_arrival [clock_pin_of $read]]
+    set lead [expr {$read_arrival - [pin_arrival [clock_pin_of $capture]]}]
+    if {$lead >= $handoff_lead} {
+        continue
+    }
+    lassign [centre_of $capture] x y
+    set best ""
+    set best_distance $handoff_leaf_distance
+    dict for {net leaf} $est_leaves {
+        lassign $leaf arrival leaf_x leaf_y
+        set leaf_lead [expr {$read_arrival - $arrival}]
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_lead >= $handoff_lead + 2.0 && $leaf_lead <= $handoff_window - 10.0
+            && $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts [format "readout capture: %s leads by %.1f ps and no clk_est leaf within %.0f um serves it" \
+            [plain_name [$capture getName]] $lead $handoff_leaf_distance]
+        continue
+    }
+    set iterm [$capture findITerm CLK]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+}
+estimate_parasitics -placement
+puts "readout capture: $moved capture registers moved to another clk_est leaf"
+
+lassign [pair_leads $captures] low high
 set read_early [tcl::mathfunc::min {*}[register_arrivals $read_pattern]]
 set read_late [tcl::mathfunc::max {*}[register_arrivals $read_pattern]]
 set capture_early [tcl::mathfunc::min {*}[register_arrivals $capture_pattern]]
 set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
-puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps" \
-    $read_early $read_late $capture_early $capture_late]
+puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps, leads %.1f to %.1f ps" \
+    $read_early $read_late $capture_early $capture_late $low $high]
 
 # TIMING WITH THE TREES
 # The port budgets count from the mean clock arrival, which the constraints take from the

@@ -18,13 +18,23 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# PASSES
+# The first two passes load both corners: shift mode, then func mode with setup repair.
+# Two more passes, shift then func, load the fast corner alone, as sign-off times it, and
+# repair hold only: with both corners loaded, the port budgets at the fast corner count
+# from the slow corner's clock arrival, which left the ports' hold at FF short of the
+# margin at sign-off while these passes saw it met (run r18). The last pass is func, and
+# sign-off times both modes on its routes.
+set hold_only [expr {![llength $corner_names]}]
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+
 # HANDOFF DRIVERS
 # A handoff net takes no buffer, so where its extracted slew nears the limit the read
 # register that drives it takes the strongest drive. Only long nets need it, and their
 # wire keeps hold at the capture register.
 set handoff_slew_limit 280.0
 set stronger 0
-foreach net [$block getNets] {
+foreach net [expr {$hold_only ? {} : [$block getNets]}] {
     if {![$net isDoNotTouch] || [$net isSpecial]} {
         continue
     }
@@ -45,8 +55,9 @@ puts "eco: $stronger handoff read registers take the strongest drive"
 
 # Case analysis holds scan_mode in both modes, so no repair has looked at the nets behind
 # it. They are freed for one design repair in the shift pass, which mends their slew.
-set mode [file rootname [file tail $::env(SDC_FILE)]]
-if {$mode eq "shift"} {
+if {$hold_only} {
+    puts "eco: hold only, at the fast corner alone"
+} elseif {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_mode]
     repair_design
     set_case_analysis 1 [get_ports scan_mode]
@@ -57,6 +68,51 @@ if {$mode eq "shift"} {
 # Hold is repaired in each mode. The shift pass mends the paths that only shift times,
 # such as a reset port into its synchronizer.
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+
+# HOLD ENDS LEFT SHORT
+# Repair can leave a few ends short of the margin, such as packet inputs behind their
+# port buffers (run r18). Each such end takes a delay buffer at its pin, a round at a
+# time, while its setup slack keeps the setup margin and more. An end behind an input
+# port keeps a wider margin, since sign-off's extraction read ds_in ports 7 to 10 ps
+# tighter at FF than this one (run r18).
+proc hold_short_ends {} {
+    global eco_hold_margin eco_port_hold_margin
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_port_hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set margin [expr {[get_property $start is_port] ? $eco_port_hold_margin : $eco_hold_margin}]
+        set end [get_property $path endpoint]
+        if {[get_property $path slack] < $margin && ![get_property $end is_port]} {
+            lappend ends $end
+        }
+    }
+    return $ends
+}
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+    set padded 0
+    foreach end [hold_short_ends] {
+        if {[get_property $end slack_max] < $eco_setup_margin + 50.0} {
+            continue
+        }
+        # A handoff net takes no cell: the repair refuses it, and the end stays as it is.
+        if {[catch {insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $end] \
+                        -buffer_name eco_hold_${round}_$padded -net_name eco_hold_${round}_$padded} \
+                 message]} {
+            if {![string match *RSZ-3017* $message]} {
+                error $message
+            }
+            continue
+        }
+        incr padded
+    }
+    incr mended $padded
+    if {!$padded} {
+        break
+    }
+}
+puts "eco: $mended delay buffers at hold ends left short"
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -53,6 +53,12 @@ set clock_max_slew 65
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 
+# Bank gates are cloned into leaf gates of at most 32 registers within 50 um, each a
+# strong gate by its cluster.
+set clock_gate_leaf_cell ICGx8DC_ASAP7_75t_SL
+set clock_gate_leaf_size 32
+set clock_gate_leaf_diameter 50.0
+
 # REPAIR AFTER THE TREE
 # Hold is repaired to the exact slack at the tree and at global route. A margin of 15 ps
 # there, with the repair's own padding of ends that meet narrowly, left two thirds of the
@@ -79,6 +85,9 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # the ECO had met its margin.
 set eco_setup_margin 0
 set eco_hold_margin 12
+# Ends behind input ports keep 20 ps, and ends left short take this delay buffer.
+set eco_port_hold_margin 20
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # TARGETS
 set utilization_target 52.0
