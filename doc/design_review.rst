@@ -253,8 +253,9 @@ The clock attempts after release 1.0 cloned the bank gates into leaf gates
 That structure was reviewed once from the requirements and the plan alone,
 with hand figures from the kit's Liberty and the platform's RC settings. DR-18,
 DR-19 and DR-24 concern the designed tree alone; the others concern the cloned
-gates and the readout handoff. Neither structure is in the flow now, which
-keeps release 1.0's tree, so the outcomes below are those of the runs named.
+gates and the readout handoff. The cloned gates are in the flow again from
+commit 3b0d00a, with the changes that the next review covers; the designed
+tree is not.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +294,11 @@ keeps release 1.0's tree, so the outcomes below are those of the runs named.
      - Seen in runs r20 (a far tap gave 84 ps of slew and 0.4 ps short of hold
        at FF), r22 (a BUFx2 after the capture buffer left a group 56 ps late),
        r23 (90 ps of slew) and r24 (2.4 ps short of hold at FF with fed
-       buffers). Open: this is why the cloned gates were not kept.
+       buffers). Fixed from commit 3b0d00a: the capture registers stay on
+       clk_est's own leaves, clk_est is clocked one level higher, and a read
+       registers' leaf gate that leads by less than 20 ps at placement takes a
+       delay buffer ahead of it. Trial t14: lead 14.5 ps at SS and 9.5 ps at
+       FF, hold 10.1 ps at FF (run r25).
      - ``make clock-advance``, ``make handoff-paths``, sign-off hold at FF
    * - DR-21
      - Scan shift between leaves of different clones: up to 25 to 30 ps of hold
@@ -341,3 +346,113 @@ keeps release 1.0's tree, so the outcomes below are those of the runs named.
        advances were poorer than release 1.0's (nine macros under 0 ps, run
        r24).
      - ``make clock-advance``, sign-off setup at SS
+
+Review of the clk_est move and the launch delay
+-----------------------------------------------
+
+The flow of commit 3b0d00a changes the tree beyond the read registers' feed:
+the clk_est gate is clocked from the root buffer's net, leaf buffers above the
+latest clk_dsp registers grow, and the SRAM taps may sit above a leaf gate with
+a stronger tap buffer. This was reviewed once from the requirements and the
+plan alone, with hand figures from the kit's Liberty and the platform's RC
+settings, before the full run. The outcomes give the figures of trial t14 (run
+r25) and of the full build (run r26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-27
+     - clk_est moves about 30 ps ahead while clk_ctl stays, so by the windows
+       alone a clk_est and a clk_ctl register can lie 80 to 85 ps apart, and
+       clk_dsp against clk_est 75 ps.
+     - high
+     - Not changed. The pairs that cross lie within 65.3 ps at SS in every
+       trial (t11), and the worst pair of t14 is the handoff at 64.3 ps.
+       Moving the clk_ctl gate up a level too is the remedy if a pair comes
+       near the limit.
+     - ``make crossing-arrivals`` at SS and FF
+   * - DR-28
+     - Handoff hold at FF: the early and late derates below the common point
+       take about 13 ps, more than the 8 ps that the FF/SS ratio leaves of a
+       13 ps SS lead, and moving the gate raises the common point by a level.
+     - high
+     - The hold slack with sign-off's derates is what the own check reports
+       for every capture register. It stayed within about 3 ps of the worst
+       FF lead in the trials, so the flow aims at 20 ps of lead at placement.
+       t14: 10.1 ps of hold at FF.
+     - ``make clock-advance``, sign-off hold at FF in both modes
+   * - DR-29
+     - A delayed read registers' leaf gate may reach 338 ps at placement and
+       route over 345 ps, and the trim of the latest registers runs before
+       the delays.
+     - medium
+     - The delay buffer is sized from BUFx24 down so that the gate's
+       registers stay under 338 ps; the read registers route at 288.3 to
+       337.7 ps (t14). The routed insertion scatters by about 7 ps between
+       near-identical trials, which is stated with the figure.
+     - ``make clock-tree``
+   * - DR-30
+     - The trim keeps a size step if the latest register comes earlier, which
+       can pull other registers earlier, widen skew and crossings and cut a
+       macro's advance.
+     - medium
+     - The trim runs after the macro taps and a round that does not help is
+       taken back. Skew, crossings and advances are measured after it:
+       clk_dsp skew 53.3 ps, least macro advance 3.7 ps at SS (t14).
+     - ``make clock-tree``, ``make clock-advance``,
+       ``make crossing-arrivals``
+   * - DR-31
+     - A capture register moved to another leaf could take another bank's
+       enable, and a macro tapped above a clone could lose one.
+     - high
+     - A capture register may move only to a leaf that reaches the clk_est gate
+       through buffers alone, and none moved in t14. A macro tap is searched
+       only on the way from a driving register up to the macro's own clock
+       net, so a gated macro never finds a tap above its gate. Sign-off proves
+       the final netlist; CI proves only the placed one (DR-23).
+     - sign-off ``equiv``, ``rtl``, ``gatesim``
+   * - DR-32
+     - A BUFx4 tap buffer driving an SRAM clock pin (about 25 fF) with some
+       wire can exceed 60 ps of slew at TT.
+     - medium
+     - Sign-off's clock check measures every clock pin at each corner; its
+       figure stands in run r26.
+     - sign-off ``clocks``
+   * - DR-33
+     - A tap directly above a clone gains little advance, and the macros'
+       hold need stays at 55 ps at FF, where advances shrink.
+     - medium
+     - Every macro is ahead of its earliest driving register at both corners
+       (least 3.7 ps at SS, 7.2 ps at FF in t14), and the macro inputs keep
+       hold cells, which the SRAM class counts.
+     - ``make clock-advance``, ``make hold-classes``, sign-off hold at FF
+   * - DR-34
+     - The arrival table gives SS only, leaves out the macro clock pins and
+       the clk_est port registers, which move with the domain.
+     - medium
+     - The crossing report gives both corners. Twiddle writes reach the
+       macros through clk_dsp registers (``table_wdata``, ``table_addr_*``),
+       so no clk_ctl register drives a macro pin. The clk_est ports are held
+       by sign-off's port budgets.
+     - ``make crossing-arrivals``, sign-off ``slack`` (port budgets)
+   * - DR-35
+     - The chains are restitched by leaf before the delay buffers, so a shift
+       hop into a delayed leaf gate loses 12 to 21 ps of hold at FF.
+     - low
+     - Not changed. Shift hold is repaired in the ECO's shift passes, and
+       sign-off times shift mode at FF.
+     - sign-off hold in shift mode at FF, ``make hold-classes``
+   * - DR-36
+     - The 30 ps gain of the clk_est move is assumed; the gate's longer
+       output net could eat it, or a tree level could give 40 ps.
+     - low
+     - Measured: the gate's clock from 88.0 to 58.1 ps, and clk_est from 298.4
+       to 373.1 ps (r24) to 267.5 to 310.1 ps (t14). The generated clock is
+       defined on the gate's output pin, which keeps its name.
+     - ``make clock-tree``, sign-off ``sdc``

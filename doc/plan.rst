@@ -323,8 +323,9 @@ two-register synchronizer, bounded by a maximum delay.
 
 The clk_dsp read register of the working buffers is captured by a clk_est
 register with no logic between, in one clk_dsp period. Hold at the shared edge
-is met by clock arrival: the clk_est capture registers are clocked at, or up to
-40 ps ahead of, the read register, and no hold cell may stand on these paths.
+is met by clock arrival: the clk_est capture registers are clocked 13 to 70 ps
+ahead of the read register at SS, within the 80 ps crossing limit, and no hold
+cell may stand on these paths.
 Macro clock pins are clocked 30 to 40 ps ahead of the registers that drive
 them at SS, because the macros need 50 ps of hold (55 ps derated).
 
@@ -378,6 +379,78 @@ database that no cell sits on any of these 81 nets.
      - 80 ps
    * - launch-to-capture arrival difference between related clocks
      - 80 ps at every register pair, at SS and FF
+
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+The three related clocks share one tree from the clk_dsp port, so their
+windows are planned together. Each figure is a register clock pin's arrival at
+SS, routed and extracted, with the late derate. The measured column is trial
+t14 of run r25.
+
+.. list-table:: Arrival plan of the related clocks at SS
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Set by
+     - Measured (t14)
+   * - clk_dsp, earliest to latest register
+     - 285 to 340 ps
+     - the builder's tree over the cloned bank gates, leaf buffers above the
+       latest registers one size up
+     - 287.6 to 340.9 ps
+   * - clk_est, earliest to latest register
+     - 265 to 315 ps
+     - the clk_est gate clocked from the root buffer's net
+     - 267.5 to 310.1 ps
+   * - clk_ctl, earliest to latest register
+     - 310 to 345 ps
+     - the builder's balance
+     - 311.6 to 337.6 ps
+   * - read registers (``pair_*``)
+     - 285 to 340 ps
+     - their leaf gates, with one delay buffer ahead of a gate whose bits lead
+       by less than 20 ps at placement
+     - 288.3 to 337.7 ps
+   * - capture registers (``capture_*``)
+     - 265 to 315 ps
+     - clk_est's own leaves
+     - 268.9 to 306.5 ps
+   * - handoff lead, read less capture
+     - 13 to 70 ps
+     - the two rows above, pair by pair
+     - 14.5 to 64.3 ps
+   * - worst crossing difference, SS / FF
+     - 80 ps
+     - the crossing report, pair by pair
+     - 64.3 / 63.0 ps
+
+The windows fit only with clk_est moved. The builder ends the three clocks at
+one insertion delay, and the leaf gates leave the read registers among clk_dsp's
+earliest registers (run r24: read registers from 289.7 ps, clk_est from
+298.4 ps). A read register cannot come later than clk_dsp's 340 ps, so the
+capture registers come earlier instead: the clk_est gate takes its clock from
+the root buffer's own net, one level above the builder's choice, and stands
+beside the first tree buffer so that the root net gains only its pin. That
+moves clk_est about 30 ps ahead (the gate's clock from 88.0 to 58.1 ps) and
+keeps its own skew. clk_ctl stays where the builder puts it.
+
+By the windows alone a clk_est and a clk_ctl register can lie 80 ps apart,
+the limit itself. The pairs that actually cross are the estimator's results
+into the packet port and the configuration back, and those lie within
+65.3 ps at SS (trial t11); the crossing report decides each pair at both
+corners. Moving the clk_ctl gate up a level as well would centre the two
+windows, at the cost of the clk_dsp and clk_ctl pairs.
+
+The lead that hold at FF needs was read from the trials. The FF lead of the
+worst pair was 0.65 of its SS lead (t14: 9.5 against 14.5 ps), and the hold
+slack at FF of the worst capture register stayed within about 3 ps of the
+worst FF lead, with sign-off's derates and uncertainty (t6: 7.2 ps lead, 6.8 ps
+slack; t11: -0.7 and 2.5 ps; t14: 9.5 and 10.1 ps). A lead of 13 ps at SS,
+routed, therefore keeps about 8 ps of hold at FF. Routing moved the worst lead
+by up to 9 ps from placement (t11: 13.0 to 4.5 ps), so the flow aims at 20 ps
+at placement and delays a read registers' leaf gate that falls short.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -475,21 +548,35 @@ budget is in the run records r19 to r24.
 Clock tree structure
 ~~~~~~~~~~~~~~~~~~~~
 
-The flow keeps release 1.0's tree: one build by the builder from the clk_dsp
-port with the divider gates on it, each bank gate with a tree of its own behind
-it, and the macro taps and readout capture buffers of ``flow/clock.tcl``. Its
-latest clk_dsp register is 395.5 ps after the port at SS (run r18).
+The flow builds one tree with the builder from the clk_dsp port over cloned
+bank gates. Every bank gate of the three related clocks is cloned for each
+cluster of up to 32 of its registers within 50 um into an ICGx8DC beside its
+cluster, which drives its registers directly and counts as a leaf driver. The
+divider gates stay single, and the front-end FIFO's entry gates on fe_clk keep
+the builder's trees. After the build, ``flow/clock.tcl``:
 
-Two structures were built against the budget and not kept:
+- clocks the clk_est gate from the root buffer's net, with the gate and the
+  buffer that it drives beside the first tree buffer;
+- restitches the scan chains by clock leaf;
+- hangs each SRAM's clock pin on the register tree through a BUFx4 tap buffer,
+  30 to 40 ps ahead of its earliest driving register where a tap allows it, a
+  tap above a leaf gate included, and a BUFx12f tap buffer for a macro that no
+  tap brings ahead of that register;
+- grows the leaf buffers above the latest clk_dsp registers by one size where
+  that brings the latest register earlier;
+- puts the divider registers on a clk_dsp leaf near the median register;
+- delays a read registers' leaf gate whose bits lead their capture registers by
+  less than 20 ps at placement, by one buffer ahead of its clock input, while
+  its registers stay under 338 ps.
 
-- Cloned bank gates under the builder's tree (runs r20 to r24). Every bank
-  gate of the three related clocks was cloned for each cluster of up to 32 of
-  its registers within 50 um into an ICGx8DC by its cluster, which drives its
-  registers directly. The clones pass equivalence, LVS and the gate-level
-  runs. Run r24 met the insertion limit (349.2 ps at SS), but its readout
+Structures built against the budget and not kept:
+
+- Release 1.0's tree (runs r11 to r18): each bank gate with a tree of its own
+  behind it, 395.5 ps at SS (run r18).
+- Cloned bank gates with the capture registers on early taps and feed buffers
+  (runs r20 to r24). Run r24 met the insertion limit (349.2 ps), but its
   capture registers missed hold at FF by 2.4 ps, clk_est skew rose to 124.1 ps
-  and one crossing pair to 81.4 ps, because the capture registers must now be
-  clocked far ahead of the rest of clk_est.
+  and one crossing pair to 81.4 ps.
 - Designed trees over leaf buffers and the clones (run r21): 335.5 ps at
   placement, 404.4 ps routed, since the long upper nets came out 1.3 to 1.7
   times slower than their estimate.

@@ -39,3 +39,10 @@ r23_capture_buffers,sign-off (slack passed; stopped in gatesim),func,,0.0,,,,,4d
 r23_capture_buffers,sign-off (slack passed; stopped in gatesim),shift,,0.0,,,,,4d7f67f
 r24_cloned_gates_feed,sign-off (timing),func,,0.0,-2.4,,,,7fdd87a
 r24_cloned_gates_feed,sign-off (timing),shift,,0.0,-2.4,,,,7fdd87a
+r25_t6_clk_est_ahead,final (trial; flow timing both corners),func,36.5,0.0,6.8,,,,trial
+r25_t7_upper_macro_taps,final (trial; flow timing both corners),func,44.8,0.0,0.4,,,,trial
+r25_t8_leaves_before_taps,final (trial; flow timing both corners),func,30.5,0.0,6.7,,,,trial
+r25_t11_leaves_after_taps,final (trial; flow timing both corners),func,56.6,0.0,2.5,,,,trial
+r25_t12_leaves_one_at_a_time,final (trial; flow timing both corners),func,32.3,0.0,5.0,,,,trial
+r25_t13_leaves_one_at_a_time,final (trial; flow timing both corners),func,42.3,0.0,8.2,,,,trial
+r25_t14_finer_launch_delay,final (trial; flow timing both corners),func,32.8,0.0,10.1,,,,3b0d00a
