@@ -372,8 +372,10 @@ r25) and of the full build (run r26).
        alone a clk_est and a clk_ctl register can lie 80 to 85 ps apart, and
        clk_dsp against clk_est 75 ps.
      - high
-     - Not changed. The pairs that cross lie within 65.3 ps at SS in every
-       trial (t11), and the worst pair of t14 is the handoff at 64.3 ps.
+     - Not changed. The clk_est and clk_ctl pairs that cross lie within
+       61.1 ps at SS in t14 (65.3 ps in t11), the clk_est reset register into
+       clk_ctl's reset gathering; the worst pair of all is the handoff at
+       64.3 ps.
        Moving the clk_ctl gate up a level too is the remedy if a pair comes
        near the limit.
      - ``make crossing-arrivals`` at SS and FF

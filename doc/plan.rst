@@ -437,10 +437,10 @@ moves clk_est about 30 ps ahead (the gate's clock from 88.0 to 58.1 ps) and
 keeps its own skew. clk_ctl stays where the builder puts it.
 
 By the windows alone a clk_est and a clk_ctl register can lie 80 ps apart,
-the limit itself. The pairs that actually cross are the estimator's results
-into the packet port and the configuration back, and those lie within
-65.3 ps at SS (trial t11); the crossing report decides each pair at both
-corners. Moving the clk_ctl gate up a level as well would centre the two
+the limit itself. The pairs that actually cross lie closer: the worst is the
+clk_est reset register into clk_ctl's reset gathering, 61.1 ps at SS in trial
+t14 and 65.3 ps in t11, and the estimator's results into the packet port stay
+under 54 ps. The crossing report decides each pair at both corners. Moving the clk_ctl gate up a level as well would centre the two
 windows, at the cost of the clk_dsp and clk_ctl pairs.
 
 The lead that hold at FF needs was read from the trials. The FF lead of the
