@@ -24,10 +24,11 @@ MACRO_MODELS := $(PLATFORM_DIR)/verilog/fakeram7_256x256.v $(PLATFORM_DIR)/veril
 # Each corner is timed in a session of its own, so that no clock latency mixes two corners.
 LIB_FILES_ss := $(LIB_FILES)
 LIB_FILES_ff := $(subst _SS_,_FF_,$(LIB_FILES))
+LIB_FILES_tt := $(subst _SS_,_TT_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
     utilization scan-chains handoff-paths divider-states \
-    hold-classes clock-advance
+    hold-classes clock-advance macro-clock-slew
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
     scan-chains handoff-paths divider-states clock-advance hold-classes
@@ -120,6 +121,17 @@ clock-advance: $(CHECK_DB)
 	$(call MEASURE,clock_advance,ff,rpt) || status=1; \
 	cat $(CHECKS)/clock_advance_ss.rpt $(CHECKS)/clock_advance_ff.rpt || status=1; \
 	exit $$status
+
+# MACRO CLOCK SLEW
+# The slew at each macro's clock pin at SS, TT and FF, beside the sign-off command's clock
+# check, which limits the slew at the registers' clock pins at TT. Figures only: no verdict.
+macro-clock-slew: $(CHECK_DB)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/macro_clock_slew_*
+	@$(call MEASURE,macro_clock_slew,ss,rpt)
+	@$(call MEASURE,macro_clock_slew,tt,rpt)
+	@$(call MEASURE,macro_clock_slew,ff,rpt)
+	@cat $(CHECKS)/macro_clock_slew_ss.rpt $(CHECKS)/macro_clock_slew_tt.rpt \
+	    $(CHECKS)/macro_clock_slew_ff.rpt
 
 # HOLD CELLS BY CLASS
 # Every hold cell is classed by the endpoint it serves, and timed in each mode at both
