@@ -46,3 +46,6 @@ r25_t11_leaves_after_taps,final (trial; flow timing both corners),func,56.6,0.0,
 r25_t12_leaves_one_at_a_time,final (trial; flow timing both corners),func,32.3,0.0,5.0,,,,trial
 r25_t13_leaves_one_at_a_time,final (trial; flow timing both corners),func,42.3,0.0,8.2,,,,trial
 r25_t14_finer_launch_delay,final (trial; flow timing both corners),func,32.8,0.0,10.1,,,,3b0d00a
+r26_release_1_1,sign-off,func,39.2,0.0,8.9,,0,15980,eeb6b1e
+r26_release_1_1,sign-off,shift,4787.5,0.0,8.9,,0,15980,eeb6b1e
+r26_t27_macro_pin_repeaters,final (trial; flow timing both corners),func,41.1,0.0,6.7,,,,trial
