@@ -423,9 +423,14 @@ r25) and of the full build (run r26).
      - A BUFx4 tap buffer driving an SRAM clock pin (about 25 fF) with some
        wire can exceed 60 ps of slew at TT.
      - medium
-     - Sign-off's clock check measures every clock pin at each corner; its
-       figure stands in run r26.
-     - sign-off ``clocks``
+     - Confirmed, open (``macro-clock-slew``). Sign-off's clock check
+       measures the 19,554 register clock pins at TT (worst 38.0 ps in run
+       r26) and no macro clock pin. Measured on run r26: the macro clock pins
+       reach 128.3 ps at TT (148.4 ps at SS), 12 of 24 over 60 ps, where a
+       BUFx4 tap buffer drives 40 to 111 um of wire. Sign-off's electrical
+       check holds them within the SRAM views' 227 ps, and the views' tables
+       are flat in clock slew.
+     - ``make macro-clock-slew``, sign-off ``electrical``
    * - DR-33
      - A tap directly above a clone gains little advance, and the macros'
        hold need stays at 55 ps at FF, where advances shrink.

@@ -49,8 +49,10 @@ hold uncertainty of 10 ps, and derates of 5% early and late (10% on the
 SRAMs). Jitter and skew of the chip's clocks at the ``clk_dsp`` and ``fe_clk``
 pins must stay within those uncertainties.
 
-The block's own trees add the insertion below, from the port to the mean of
-each clock's registers (run r18, the sign-off's figures from extracted parasitics, midway between the early and late arrival). The chip balances
+The block's own trees add the insertion below, from the clock port to the
+mean of the registers on each clock's data ports (run r26, the sign-off's
+figures from extracted parasitics, midway between the early and late
+arrival; the same mean that its port-skew check reads). The chip balances
 its logic around the block against these figures, which the timing models and
 the hand-off SDC carry.
 
@@ -61,16 +63,16 @@ the hand-off SDC carry.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - clk_dsp
-     - 325.9
-     - 218.6
+     - 289.5
+     - 193.4
    * - clk_est
-     - 321.4
-     - 210.6
+     - 269.6
+     - 178.0
    * - clk_ctl
-     - 316.1
-     - 211.6
+     - 298.4
+     - 194.3
    * - fe_clk
-     - 148.3
+     - 148.6
      - 96.1
 
 The dividers take their phase from ``div_sync`` alone, since the divider
@@ -261,11 +263,11 @@ per macro, so they are estimates.
    * - Figure
      - Value
    * - power on the workload, typical corner
-     - 148.8 mW, of which the macros 123.9 mW (run r18)
+     - 152.6 mW, of which the macros 123.9 mW (run r26)
    * - static drop, VDD
-     - 1.27%, 8.9 mV (run r18)
+     - 2.31%, 16.2 mV (run r26)
    * - static drop, VSS
-     - 1.11%, 7.8 mV (run r18)
+     - 1.72%, 12.0 mV (run r26)
 
 Scan
 ----
@@ -275,7 +277,7 @@ Every register but the divider and reset-synchronizer registers is a scan flop
 ``scan_out[i]`` and lies within one clock domain. The chains are stitched by
 location after placement and restitched by clock leaf after the clock trees,
 each domain's flops cut into chains of equal share, so their lengths belong to
-the layout. Those of run r18 are:
+the layout. Those of run r26 are:
 
 .. list-table::
    :header-rows: 1
@@ -464,5 +466,7 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r18
-the 2,228 pairs differed by at most 50.7 ps at SS and 36.0 ps at FF.
+``crossing-arrivals``, and the report gives the figures behind it. In run r26
+the 2,228 pairs differed by at most 64.3 ps at SS and 63.0 ps at FF, the
+readout handoff's pairs, whose capture registers are clocked ahead of their
+read registers by design.

@@ -336,30 +336,31 @@ therefore keep hold cells at FF, and the handoff must hold its lead at FF with
 none. The own check ``make clock-advance`` reports both advances and the hold
 slack at the macro inputs and capture registers at SS and FF:
 
-.. list-table:: Clock advance, run r18
+.. list-table:: Clock advance, run r26 (release 1.0, run r18, in brackets)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - macro advance over its driving registers
-     - 10.2 to 78.7 ps
-     - 10.9 to 42.0 ps
+     - 3.7 to 79.5 ps (10.2 to 78.7)
+     - 7.2 to 57.2 ps (10.9 to 42.0)
    * - worst hold slack at a macro input, hold cells included
-     - 76.9 ps
-     - 13.1 ps
+     - 85.3 ps (76.9)
+     - 18.6 ps (13.1)
    * - capture register lead over its read bit
-     - 4.0 to 50.7 ps
-     - 3.5 to 36.0 ps
+     - 14.5 to 64.3 ps (4.0 to 50.7)
+     - 9.5 to 63.0 ps (3.5 to 36.0)
    * - worst hold slack at a capture register
-     - 36.8 ps
-     - 12.4 ps
+     - 48.1 ps (36.8)
+     - 10.1 ps (12.4)
 
-Every handoff capture register now leads its read bit at both corners, with no
-cell on its net. The macro advances are not yet within their aim: nine macros
-have less than 30 ps at SS (the least 10.2 ps, ``u_work_s0_b0``), and their
-inputs keep hold cells, which the SRAM class of the hold-cell count shows
-(run r18).
+Every handoff capture register leads its read bit at both corners, with no
+cell on its net. Every macro is clocked ahead of its driving registers, but
+the advances are not yet within their aim: nine macros have less than 30 ps
+at SS (the least 3.7 ps, ``u_estimate_b1``), and their inputs keep hold cells,
+which the SRAM class of the hold-cell count shows (1,262 cells in run r26,
+3,266 in run r18).
 
 The kit's flops give only QN, so the read register holds the complement of the
 pair, and its QN drives the capture register's D directly.
@@ -386,7 +387,8 @@ Clock arrival plan
 The three related clocks share one tree from the clk_dsp port, so their
 windows are planned together. Each figure is a register clock pin's arrival at
 SS, routed and extracted, with the late derate. The measured column is trial
-t14 of run r25.
+t14 of run r25; the clean build of release 1.1 (run r26) gave the same
+figures.
 
 .. list-table:: Arrival plan of the related clocks at SS
    :header-rows: 1
@@ -944,11 +946,14 @@ straps' north ends past the last M8 row, which carry no current and sit at
 that row's voltage, not under a pad. The rails' worst points are clock
 buffers on the die's south and north rows (10.6 mV on VDD, 8.1 mV on VSS),
 1.51% and 1.16% of the supply against 3%. On the layout of run r18 sign-off reads
-8.9 mV (1.27%) on VDD and 7.8 mV (1.11%) on VSS, at 148.8 mW.
+8.9 mV (1.27%) on VDD and 7.8 mV (1.11%) on VSS, at 148.8 mW. On release 1.1's
+layout (run r26) it reads 16.2 mV (2.31%) on VDD and 12.0 mV (1.72%) on VSS, at
+152.6 mW, both worst at one macro's clock tap buffer in the top row (302.3,
+255.2 um).
 
 Every drop figure in this section comes from the sign-off command's own ir
 check: the r12 column from ``--only ir,grid,routing,macros`` on that run's
-layout, and the r18 figures from its whole sign-off run. The trials that led
+layout, and the r18 and r26 figures from their whole sign-off runs. The trials that led
 to the r12 grid were judged with a replay of sign-off's analysis outside the
 command, so their figures (run r12's record) decide nothing. A grid trial is
 judged with ``signoff run signoff/channelbill.toml --only ir --out FOLDER`` on
