@@ -387,7 +387,8 @@ r25) and of the full build (run r26).
      - The hold slack with sign-off's derates is what the own check reports
        for every capture register. It stayed within about 3 ps of the worst
        FF lead in the trials, so the flow aims at 20 ps of lead at placement.
-       t14: 10.1 ps of hold at FF.
+       t14: 10.1 ps of hold at FF; release 1.1 (run r26): sign-off hold at
+       FF +8.9 ps on ``pair_tag[0]`` to ``capture_tag[0]`` in both modes.
      - ``make clock-advance``, sign-off hold at FF in both modes
    * - DR-29
      - A delayed read registers' leaf gate may reach 338 ps at placement and
@@ -453,7 +454,8 @@ r25) and of the full build (run r26).
        hop into a delayed leaf gate loses 12 to 21 ps of hold at FF.
      - low
      - Not changed. Shift hold is repaired in the ECO's shift passes, and
-       sign-off times shift mode at FF.
+       sign-off times shift mode at FF: +8.9 ps at worst in run r26, on the
+       handoff pair, not on a scan hop.
      - sign-off hold in shift mode at FF, ``make hold-classes``
    * - DR-36
      - The 30 ps gain of the clk_est move is assumed; the gate's longer
