@@ -120,16 +120,18 @@ $(PLACE_DB): $(STAMPS)/place
 
 # CLOCK TREES, GLOBAL ROUTE, DETAILED ROUTE, ECO AND FINAL VIEWS
 # Each stage reads the database of the one before, in the mode that $(4) constrains, and
-# writes its own database and DEF. The ECO runs twice for each mode, shift first: with both
-# corners loaded, then with the fast corner alone.
+# writes its own database and DEF. $(5) is the Liberty the stage loads and $(6) the fast
+# corner's beside it: both corners for every stage but the last two ECO passes, which load
+# the fast corner alone, as sign-off times hold there. The ECO runs twice for each mode,
+# shift first: with both corners loaded, then with the fast corner alone.
 define layout_stage
 $(STAMPS)/$(1): $(2) flow/settings.tcl flow/setup.tcl flow/$(3).tcl $(4) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$$(LIB_FILES) $$(FAST_LIB_FILES) $$(DONT_USE_CELLS))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(5) $(6) $$(DONT_USE_CELLS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
 	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
 	@start=$$$$(date +%s); \
-	INPUT_DB=$(2) SDC_FILE=$(4) FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	INPUT_DB=$(2) SDC_FILE=$(4) LIB_FILES="$(5)" FAST_LIB_FILES="$(6)" \
 	    RCX_RULES=$(RCX_RULES) OUTPUT=$(BUILD)/$(1)/$(TOP) \
 	    $$(call ROUTE,flow/$(3).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \
 	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
@@ -137,30 +139,14 @@ $(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/$(1)/$(1).log | tail -6
 endef
 
-# A stage that loads the fast corner alone, as sign-off times hold there.
-define fast_stage
-$(STAMPS)/$(1): $(2) flow/settings.tcl flow/setup.tcl flow/$(3).tcl $(4) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$$(FAST_LIB_FILES) $$(DONT_USE_CELLS))
-
-$(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
-	@rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)
-	@start=$$$$(date +%s); \
-	INPUT_DB=$(2) SDC_FILE=$(4) LIB_FILES="$(FAST_LIB_FILES)" FAST_LIB_FILES= \
-	    RCX_RULES=$(RCX_RULES) OUTPUT=$(BUILD)/$(1)/$(TOP) \
-	    $$(call ROUTE,flow/$(3).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \
-	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
-	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/time.txt
-	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/$(1)/$(1).log | tail -6
-endef
-
-$(eval $(call layout_stage,cts,$(PLACE_DB),clock,constraints/func.sdc))
-$(eval $(call layout_stage,groute,$(CTS_DB),global_route,constraints/func.sdc))
-$(eval $(call layout_stage,route,$(GROUTE_DB),detail_route,constraints/func.sdc))
-$(eval $(call layout_stage,eco_shift,$(ROUTE_DB),eco,constraints/shift.sdc))
-$(eval $(call layout_stage,eco_func,$(BUILD)/eco_shift/$(TOP).odb,eco,constraints/func.sdc))
-$(eval $(call fast_stage,eco_hold_shift,$(BUILD)/eco_func/$(TOP).odb,eco,constraints/shift.sdc))
-$(eval $(call fast_stage,eco,$(BUILD)/eco_hold_shift/$(TOP).odb,eco,constraints/func.sdc))
-$(eval $(call layout_stage,final,$(ECO_DB),final,constraints/func.sdc))
+$(eval $(call layout_stage,cts,$(PLACE_DB),clock,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
+$(eval $(call layout_stage,groute,$(CTS_DB),global_route,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
+$(eval $(call layout_stage,route,$(GROUTE_DB),detail_route,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
+$(eval $(call layout_stage,eco_shift,$(ROUTE_DB),eco,constraints/shift.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
+$(eval $(call layout_stage,eco_func,$(BUILD)/eco_shift/$(TOP).odb,eco,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
+$(eval $(call layout_stage,eco_hold_shift,$(BUILD)/eco_func/$(TOP).odb,eco,constraints/shift.sdc,$(FAST_LIB_FILES),))
+$(eval $(call layout_stage,eco,$(BUILD)/eco_hold_shift/$(TOP).odb,eco,constraints/func.sdc,$(FAST_LIB_FILES),))
+$(eval $(call layout_stage,final,$(ECO_DB),final,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES)))
 
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)

@@ -578,17 +578,20 @@ dict for {name entry} $macro_leads {
 set late_target 332.0
 set port_net [[$block findBTerm clk_dsp] getNet]
 
-proc on_dsp_tree {net} {
-    global port_net
+# Whether a clock net reaches root going up through buffers, and through the leaf gates
+# as well where through_gates is 1. Results are kept per root and mode for every net on
+# the way, since the registers of one leaf share their walk.
+proc reaches_root {net root {through_gates 0}} {
+    set key [list $root $through_gates]
     set path {}
     set result 0
     while {1} {
-        if {$net eq $port_net} {
+        if {$net eq $root} {
             set result 1
             break
         }
-        if {[info exists ::dsp_tree($net)]} {
-            set result $::dsp_tree($net)
+        if {[info exists ::reaches_root($key,$net)]} {
+            set result $::reaches_root($key,$net)
             break
         }
         lappend path $net
@@ -597,7 +600,7 @@ proc on_dsp_tree {net} {
             break
         }
         set inst [$driver getInst]
-        if {[dict exists $::leaf_gate_set $inst]} {
+        if {$through_gates && [dict exists $::leaf_gate_set $inst]} {
             set net [[$inst findITerm CLK] getNet]
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
             set net [[$inst findITerm A] getNet]
@@ -606,14 +609,14 @@ proc on_dsp_tree {net} {
         }
     }
     foreach visited $path {
-        set ::dsp_tree($visited) $result
+        set ::reaches_root($key,$visited) $result
     }
     return $result
 }
 
 set dsp_registers {}
 foreach inst [$block getInsts] {
-    if {[is_register [$inst getMaster]] && [on_dsp_tree [[$inst findITerm CLK] getNet]]} {
+    if {[is_register [$inst getMaster]] && [reaches_root [[$inst findITerm CLK] getNet] $port_net 1]} {
         lappend dsp_registers $inst
     }
 }
@@ -679,36 +682,10 @@ foreach inst [$block getInsts] {
 }
 
 # clk_dsp registers behind buffers alone, by the net at their clock pins
-proc on_open_tree {net port_net} {
-    set path {}
-    set open 0
-    while {1} {
-        if {$net eq $port_net} {
-            set open 1
-            break
-        }
-        if {[info exists ::open_tree($net)]} {
-            set open $::open_tree($net)
-            break
-        }
-        lappend path $net
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    foreach visited $path {
-        set ::open_tree($visited) $open
-    }
-    return $open
-}
-
-set port_net [[$block findBTerm clk_dsp] getNet]
 set candidates {}
 foreach inst [$block getInsts] {
     if {![is_register [$inst getMaster]] || $inst in $divider_registers
-        || ![on_open_tree [[$inst findITerm CLK] getNet] $port_net]} {
+        || ![reaches_root [[$inst findITerm CLK] getNet] $port_net]} {
         continue
     }
     lappend candidates [list [pin_arrival "[plain_name [$inst getName]]/CLK"] $inst]
@@ -878,18 +855,8 @@ puts "readout launch: $delayed leaf gates delayed"
 
 # CAPTURE LEAVES
 # clk_est leaf nets: nets that clock clk_est registers and reach the clk_est gate through
-# buffers alone, each with its driver's place and the arrival at one of its registers.
-proc on_est_tree {net} {
-    while {$net ne $::est_root} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 1
-}
-
+# buffers alone (reaches_root), each with its driver's place and the arrival at one of its
+# registers.
 set capture_insts [lmap entry $captures {lindex $entry 0}]
 set est_leaves {}
 foreach inst [$block getInsts] {
@@ -897,7 +864,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [dict exists $est_leaves $net] || ![on_est_tree $net]} {
+    if {$net eq "NULL" || [dict exists $est_leaves $net] || ![reaches_root $net $est_root]} {
         continue
     }
     lassign [centre_of [[$net getFirstOutput] getInst]] x y
