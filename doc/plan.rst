@@ -445,7 +445,7 @@ t14 and 65.3 ps in t11, and the estimator's results into the packet port stay
 under 54 ps. The crossing report decides each pair at both corners. Moving the clk_ctl gate up a level as well would centre the two
 windows, at the cost of the clk_dsp and clk_ctl pairs.
 
-The lead that hold at FF needs was read from the trials. The FF lead of the
+The handoff lead that hold at FF needs was read from the trials. The FF lead of the
 worst pair was 0.65 of its SS lead (t14: 9.5 against 14.5 ps), and the hold
 slack at FF of the worst capture register stayed within about 3 ps of the
 worst FF lead, with sign-off's derates and uncertainty (t6: 7.2 ps lead, 6.8 ps
