@@ -5,8 +5,10 @@ What the release holds
 ----------------------
 
 Release 1.1 is commit eeb6b1e of the repository, whose later commits change
-documents, run records, the open list and one measurement that gives figures
-without a verdict (``make macro-clock-slew``): the specification
+documents, run records, the open list, one measurement that gives figures
+without a verdict (``make macro-clock-slew``) and the flow's code without its
+result (commit fe78c1c, whose clock-tree and ECO databases equal release
+1.1's byte for byte): the specification
 (``doc/plan.rst``, ``doc/interface.rst``), the bit-exact model and its cases,
 the RTL of ``channelbill`` with its 24 SRAM macros, the self-checking
 testbench, the constraints of the ``func`` and ``shift`` modes, and the flow
