@@ -7,8 +7,9 @@ What the release holds
 Release 1.1 is commit eeb6b1e of the repository, whose later commits change
 documents, run records, the open list, one measurement that gives figures
 without a verdict (``make macro-clock-slew``) and the flow's code without its
-result (commit fe78c1c, whose clock-tree and ECO databases equal release
-1.1's byte for byte): the specification
+result (commit fe78c1c: rebuilt from release 1.1's stages, its clock tree
+and fast-corner ECO passes gave byte-identical databases, and the other
+stages did not run, their inputs and settings unchanged): the specification
 (``doc/plan.rst``, ``doc/interface.rst``), the bit-exact model and its cases,
 the RTL of ``channelbill`` with its 24 SRAM macros, the self-checking
 testbench, the constraints of the ``func`` and ``shift`` modes, and the flow
