@@ -31,7 +31,7 @@ LIB_FILES_tt := $(subst _SS_,_TT_,$(LIB_FILES))
     hold-classes clock-advance macro-clock-slew
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
-    scan-chains handoff-paths divider-states clock-advance hold-classes
+    scan-chains handoff-paths divider-states clock-advance macro-clock-slew hold-classes
 
 # ALL OWN CHECKS
 # Every check runs, so that one miss does not hide the others.
@@ -123,15 +123,21 @@ clock-advance: $(CHECK_DB)
 	exit $$status
 
 # MACRO CLOCK SLEW
-# The slew at each macro's clock pin at SS, TT and FF, beside the sign-off command's clock
-# check, which limits the slew at the registers' clock pins at TT. Figures only: no verdict.
+# The slew at each macro's clock pin at SS, TT and FF. The plan holds the pins to the
+# 60 ps at TT that the sign-off command's clock check holds at the registers' clock pins
+# only, so TT gives the verdict and the other corners give figures.
+MACRO_CLOCK_SLEW_LIMIT := 60
+
 macro-clock-slew: $(CHECK_DB)
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/macro_clock_slew_*
-	@$(call MEASURE,macro_clock_slew,ss,rpt)
-	@$(call MEASURE,macro_clock_slew,tt,rpt)
-	@$(call MEASURE,macro_clock_slew,ff,rpt)
-	@cat $(CHECKS)/macro_clock_slew_ss.rpt $(CHECKS)/macro_clock_slew_tt.rpt \
-	    $(CHECKS)/macro_clock_slew_ff.rpt
+	@status=0; \
+	$(call MEASURE,macro_clock_slew,ss,rpt) || status=1; \
+	SLEW_LIMIT=$(MACRO_CLOCK_SLEW_LIMIT) $(call MEASURE,macro_clock_slew,tt,rpt) || status=1; \
+	$(call MEASURE,macro_clock_slew,ff,rpt) || status=1; \
+	cat $(CHECKS)/macro_clock_slew_ss.rpt $(CHECKS)/macro_clock_slew_tt.rpt \
+	    $(CHECKS)/macro_clock_slew_ff.rpt || status=1; \
+	grep -q "^macro_clock_slew tt: .*, 0 failed" $(CHECKS)/macro_clock_slew_tt.rpt || status=1; \
+	exit $$status
 
 # HOLD CELLS BY CLASS
 # Every hold cell is classed by the endpoint it serves, and timed in each mode at both
