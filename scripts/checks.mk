@@ -28,7 +28,7 @@ LIB_FILES_tt := $(subst _SS_,_TT_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
     utilization scan-chains handoff-paths divider-states \
-    hold-classes clock-advance macro-clock-slew
+    hold-classes clock-advance macro-clock-slew macro-clock-table
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
     scan-chains handoff-paths divider-states clock-advance macro-clock-slew hold-classes
@@ -138,6 +138,18 @@ macro-clock-slew: $(CHECK_DB)
 	    $(CHECKS)/macro_clock_slew_ff.rpt || status=1; \
 	grep -q "^macro_clock_slew tt: .*, 0 failed" $(CHECKS)/macro_clock_slew_tt.rpt || status=1; \
 	exit $$status
+
+# MACRO CLOCK TABLE
+# The branch of every macro clock pin and its advance at SS, TT and FF, as the plan's
+# macro clock table lists them. Figures only.
+macro-clock-table: $(CHECK_DB)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/macro_clock_table_*
+	@$(call MEASURE,macro_clock_table,ss,tsv)
+	@$(call MEASURE,macro_clock_table,tt,tsv)
+	@$(call MEASURE,macro_clock_table,ff,tsv)
+	@tclsh scripts/macro_clock_merge.tcl $(CHECKS)/macro_clock_table_ss.tsv $(CHECKS)/macro_clock_table_tt.tsv \
+	    $(CHECKS)/macro_clock_table_ff.tsv $(CHECKS)/macro_clock_table.txt
+	@cat $(CHECKS)/macro_clock_table.txt
 
 # HOLD CELLS BY CLASS
 # Every hold cell is classed by the endpoint it serves, and timed in each mode at both
