@@ -28,7 +28,7 @@ LIB_FILES_tt := $(subst _SS_,_TT_,$(LIB_FILES))
 
 .PHONY: own-checks scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share \
     utilization scan-chains handoff-paths divider-states \
-    hold-classes clock-advance macro-clock-slew macro-clock-table
+    hold-classes clock-advance macro-clock-slew macro-clock-table clock-path-levels
 
 OWN_CHECKS := scan-shift scan-enable reset-xcheck clock-tree crossing-arrivals slvt-share utilization \
     scan-chains handoff-paths divider-states clock-advance macro-clock-slew hold-classes
@@ -150,6 +150,18 @@ macro-clock-table: $(CHECK_DB)
 	@tclsh scripts/macro_clock_merge.tcl $(CHECKS)/macro_clock_table_ss.tsv $(CHECKS)/macro_clock_table_tt.tsv \
 	    $(CHECKS)/macro_clock_table_ff.tsv $(CHECKS)/macro_clock_table.txt
 	@cat $(CHECKS)/macro_clock_table.txt
+
+# CLOCK PATH LEVELS
+# The latest clk_dsp register's clock path level by level at SS (cell and wire delay,
+# slew, routed length by layer, capacitance), the paths of the registers named in
+# COMPARE_REGISTERS, the 20 latest registers, and every tree net. Figures only.
+COMPARE_REGISTERS ?=
+export COMPARE_REGISTERS
+
+clock-path-levels: $(CHECK_DB)
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/clock_path_levels_*
+	@$(call MEASURE,clock_path_levels,ss,txt)
+	@sed -n '1,/^latest clk_dsp registers/p' $(CHECKS)/clock_path_levels_ss.txt
 
 # HOLD CELLS BY CLASS
 # Every hold cell is classed by the endpoint it serves, and timed in each mode at both
