@@ -355,15 +355,14 @@ puts "scan chains: $scan_taps scan inputs on handoff nets take a buffer"
 puts [format "scan chains: %d flops restitched by leaf, %.1f%% of shift paths within one leaf" \
     $links [expr {100.0 * $shared / $links}]]
 
-# MACRO CLOCK PINS ON THE REGISTER TREE
+# MACRO CLOCK BRANCHES
 # Each SRAM is clocked 30 to 40 ps ahead of the earliest register that drives its inputs,
-# since the macros need 50 ps of hold, and the early clock gives it without hold buffers on every
-# input. The clock is taken from the tree above that register, at the first buffer input
-# early enough, through a buffer placed by the tap so that the tree's own loads keep their
-# timing. Delay buffers ahead of the tap buffer close the rest of the gap. A macro that
-# no tap clocks ahead of its earliest register takes a strong tap buffer: a BUFx4 took
-# 86 ps to drive a macro's clock pin 40 um away (trial t6), but strong buffers at every
-# tap loaded the tree and put 15 ps on clk_dsp's insertion (trial t10).
+# since the macros need 50 ps of hold, and the early clock gives it without hold buffers on
+# every input. A macro's branch is a tap buffer beside the tree buffer whose input it taps,
+# so the tree sees one small input pin, and a pin buffer beside the macro's clock pin, so
+# the long wire never carries the pin's 25 fF. A BUFx4 tap buffer driving the pin over up
+# to 111 um left 12 pins over 60 ps at TT (run r26), and strong tap buffers loaded the
+# tree (run r25, trial t10).
 proc driving_registers {inst} {
     set registers {}
     foreach iterm [$inst getITerms] {
@@ -421,16 +420,129 @@ proc tree_taps {register root_net} {
     }
 }
 
+proc earliest_arrival {registers} {
+    set earliest 1e9
+    foreach register $registers {
+        set earliest [expr {min($earliest, [pin_arrival "[plain_name [$register getName]]/CLK"])}]
+    }
+    return $earliest
+}
+
+# The tap buffer's input moves to another tap net and place.
+proc move_tap {buffer net x y} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    estimate_parasitics -placement
+}
+
+# A long branch runs tap buffer, wire, pin buffer, pin. A short one leaves the pin buffer
+# out and the tap buffer drives the pin.
+proc set_branch {macro tap_cell pin_cell long} {
+    set clock_pin [$macro findITerm clk]
+    set branch_net [[$tap_cell findITerm Y] getNet]
+    $clock_pin disconnect
+    [$pin_cell findITerm A] disconnect
+    if {$long} {
+        [$pin_cell findITerm A] connect $branch_net
+        $clock_pin connect [[$pin_cell findITerm Y] getNet]
+    } else {
+        $clock_pin connect $branch_net
+    }
+}
+
 set macro_lead_low 30.0
 set macro_lead_high 40.0
-set tap_delay 15.0
-set wire_delay 0.3
+set macro_lead_aim 35.0
 set tap_tries 8
 set tap_buffer BUFx4_ASAP7_75t_SL
-set strong_tap_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
-set capture_buffer_cell BUFx12f_ASAP7_75t_SL
-set macro_leads {}
+
+# A macro whose tap lies within short_branch of its clock pin takes one buffer at the tap,
+# which drives the pin: a BUFx4 over 32 um gave 54 ps at TT (run r26). Its sizes stay at
+# the small input pins.
+set short_branch 40.0
+set tap_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set short_branch_delay 35.0
+set short_branch_delay_per_um 0.3
+
+# Pin buffers from the slowest: the trim steps through them after the taps are chosen.
+# The branch delay that orders the taps is the routed delay of the branches of run r26's
+# trial t27, a BUFx4 tap buffer, its wire and a pin buffer, about 60 ps and 0.4 ps per um.
+set pin_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set pin_buffer_first BUFx6f_ASAP7_75t_SL
+set branch_delay 60.0
+set branch_delay_per_um 0.4
+set pin_buffer_gap 1.5
+
+# Every buffer and leaf gate input on root_net's register tree, each as
+# {net arrival x y} at the cell, so that a macro can take its clock from a tree net near
+# its pin rather than only from the chains above its own registers.
+proc register_tree_taps {root_net} {
+    set taps {}
+    set valid [dict create $root_net 1]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_register [$inst getMaster]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set chain {}
+        while {$net ne "NULL" && ![dict exists $valid $net]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set buffer [$driver getInst]
+            if {[dict exists $::leaf_gate_set $buffer]} {
+                set input [$buffer findITerm CLK]
+            } elseif {[string match BUF* [[$buffer getMaster] getName]]} {
+                set input [$buffer findITerm A]
+            } else {
+                break
+            }
+            lappend chain $net $buffer $input
+            set net [$input getNet]
+        }
+        set reached [expr {$net ne "NULL" && [dict exists $valid $net] && [dict get $valid $net]}]
+        foreach {chain_net buffer input} $chain {
+            dict set valid $chain_net $reached
+            if {$reached} {
+                lassign [$buffer getLocation] x y
+                lappend taps [list [$input getNet] \
+                    [pin_arrival "[plain_name [$buffer getName]]/[[$input getMTerm] getName]"] \
+                    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            }
+        }
+    }
+    return $taps
+}
+
+# A tap's promised advance and whether its branch is long, kept per net at the net's
+# cell nearest the pin, in the lower or upper dict named.
+proc add_tap {tap earliest pin_x pin_y half_name other_name} {
+    global short_branch short_branch_delay short_branch_delay_per_um branch_delay branch_delay_per_um
+    upvar $half_name half
+    upvar $other_name other
+    lassign $tap net tap_arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance <= $short_branch} {
+        set promised [expr {$earliest - $tap_arrival - $short_branch_delay - $short_branch_delay_per_um * $distance}]
+    } else {
+        set promised [expr {$earliest - $tap_arrival - $branch_delay - $branch_delay_per_um * $distance}]
+    }
+    set entry [list $net $tap_arrival $x $y $promised [expr {$distance > $short_branch}] $distance]
+    foreach name {half other} {
+        if {[dict exists [set $name] $net] && [lindex [dict get [set $name] $net] 6] <= $distance} {
+            return
+        }
+    }
+    dict unset other $net
+    dict set half $net $entry
+}
+
+set nearby_radius 60.0
+set macro_branches {}
 dict for {inst root_net} $macro_clocks {
     set name [plain_name [$inst getName]]
     set suffix [string map {/ _} $name]
@@ -439,71 +551,84 @@ dict for {inst root_net} $macro_clocks {
     if {![llength $registers]} {
         error "no register drives macro $name"
     }
+    set earliest [earliest_arrival $registers]
 
-    # earliest driving register, and the latest tap early enough on a register of the
-    # macro's own tree
-    set earliest 1e9
-    set arrivals {}
-    foreach register $registers {
-        set arrival [pin_arrival "[plain_name [$register getName]]/CLK"]
-        set earliest [expr {min($earliest, $arrival)}]
-        lappend arrivals [list $register $arrival]
-    }
-
-    # Taps are tried in the order of the clock advance that they promise, the smallest advance of at
-    # least 30 ps first, counting the tap buffer and the wire to the macro's pin.
+    # candidate taps on the chains above the driving registers, by promised advance
     set pin_box [[$inst findITerm clk] getBBox]
-    set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set macro_box [$inst getBBox]
     set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    # The taps below the middle of each register's chain of buffers come first, and all
-    # taps of the chains only where none of those clocked the macro ahead of its earliest
-    # driving register: an upper tap loads a net above thousands of registers, and taking
-    # them wherever an advance stayed under 30 ps put 7 ps on clk_dsp's insertion (trial
-    # t7).
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set pin_x [ord::dbu_to_microns [$macro_box xMin]]
+        set pin_buffer_x [expr {$pin_x - $pin_buffer_gap - 1.0}]
+    } else {
+        set pin_x [ord::dbu_to_microns [$macro_box xMax]]
+        set pin_buffer_x [expr {$pin_x + $pin_buffer_gap}]
+    }
     set lower {}
     set upper {}
-    foreach entry $arrivals {
-        set chain [tree_taps [lindex $entry 0] $root_net]
+    foreach register $registers {
+        set chain [tree_taps $register $root_net]
         set middle [expr {([llength $chain] + 1) / 2}]
         set index 0
         foreach tap $chain {
-            lassign $tap net tap_arrival x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            set promised [expr {$earliest - $tap_arrival - $tap_delay - $wire_delay * $distance}]
-            if {$promised >= $macro_lead_low} {
-                if {$index < $middle} {
-                    dict set lower $net [list {*}$tap $promised]
-                } elseif {![dict exists $lower $net]} {
-                    dict set upper $net [list {*}$tap $promised]
-                }
+            if {$index < $middle} {
+                add_tap $tap $earliest $pin_x $pin_y lower upper
+            } elseif {![dict exists $lower [lindex $tap 0]]} {
+                add_tap $tap $earliest $pin_x $pin_y upper lower
             }
             incr index
         }
     }
+
+    # Taps near the pin on any part of the register tree count as lower when they come
+    # in the later half of the earliest register's arrival.
+    if {![info exists tree_taps_of($root_net)]} {
+        set tree_taps_of($root_net) [register_tree_taps $root_net]
+    }
+    foreach tap $tree_taps_of($root_net) {
+        lassign $tap net tap_arrival x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $nearby_radius} {
+            continue
+        }
+        if {$tap_arrival >= $earliest / 2} {
+            add_tap $tap $earliest $pin_x $pin_y lower upper
+        } elseif {![dict exists $lower $net]} {
+            add_tap $tap $earliest $pin_x $pin_y upper lower
+        }
+    }
     if {![dict size $lower] && ![dict size $upper]} {
-        error "no tap early enough for macro $name"
+        error "no tap on the tree above the registers of macro $name"
     }
 
-    set tap_buffer_inst ""
+    # branch cells, the pin buffer first placed beside the pin
+    lassign [lindex [dict values [dict merge $upper $lower]] 0] net tap_arrival x y
+    [$inst findITerm clk] connect $net
+    set tap_cell [odb_inst [insert_buffer -buffer_cell $tap_buffer -load_pins [list [get_pins $pin]] \
+        -location [list $x $y] -buffer_name clock_tap_buffer_$suffix -net_name clock_tap_$suffix]]
+    set pin_cell [odb_inst [insert_buffer -buffer_cell $pin_buffer_first -load_pins [list [get_pins $pin]] \
+        -location [list $pin_buffer_x $pin_y] \
+        -buffer_name clock_pin_buffer_$suffix -net_name clock_pin_$suffix]]
+
+    # The taps below the middle of each register's chain come first, and the upper taps
+    # only where none of those clocks the macro ahead of its earliest register: upper taps
+    # load nets above thousands of registers, and nine of them on one net put clk_dsp's
+    # insertion at 358.7 ps and the readout handoff 8 ps behind at FF (run r27, trial t30). In each
+    # half, the taps are tried from the smallest promised advance of at least 25 ps, then
+    # the others, largest first. The whole branch is measured, and the first tap that
+    # gives 30 ps stays. Otherwise the best tried stays.
     set best {}
-    foreach candidates [list $lower $upper] {
+    foreach half [list $lower $upper] {
+        set ordered [lsort -real -increasing -index 4 [dict values $half]]
+        set first [lsearch -real -bisect -index 4 $ordered [expr {$macro_lead_low - 5.0}]]
+        set ordered [concat [lrange $ordered $first+1 end] [lreverse [lrange $ordered 0 $first]]]
         set tries 0
-        foreach tap [lsort -real -increasing -index 4 [dict values $candidates]] {
-            lassign $tap net tap_arrival x y
-            if {$tap_buffer_inst eq ""} {
-                [$inst findITerm clk] connect $net
-                set tap_buffer_inst [odb_inst [insert_buffer -buffer_cell $tap_buffer \
-                    -load_pins [list [get_pins $pin]] -location [list $x $y] \
-                    -buffer_name clock_tap_buffer_$suffix -net_name clock_tap_$suffix]]
-            } else {
-                set tap_input [$tap_buffer_inst findITerm A]
-                $tap_input disconnect
-                $tap_input connect $net
-                $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-            }
-            estimate_parasitics -placement
+        foreach tap $ordered {
+            lassign $tap net tap_arrival x y promised long
+            $tap_cell swapMaster [[ord::get_db] findMaster [expr {$long ? $tap_buffer : [lindex $tap_buffers end]}]]
+            set_branch $inst $tap_cell $pin_cell $long
+            move_tap $tap_cell $net $x $y
             set lead [expr {$earliest - [pin_arrival $pin]}]
-            if {$best eq "" || $lead > [lindex $best 0]} {
+            if {$best eq "" || ([lindex $best 0] < $macro_lead_low && $lead > [lindex $best 0])} {
                 set best [list $lead $tap]
             }
             if {$lead >= $macro_lead_low || [incr tries] >= $tap_tries} {
@@ -514,57 +639,79 @@ dict for {inst root_net} $macro_clocks {
             break
         }
     }
-
-    # Where no tap gave the advance, the one that came nearest stays, with a strong tap
-    # buffer if it leaves the macro behind its earliest register.
-    if {[lindex $best 0] < $macro_lead_low} {
-        lassign [lindex $best 1] net tap_arrival x y
-        set tap_input [$tap_buffer_inst findITerm A]
-        $tap_input disconnect
-        $tap_input connect $net
-        $tap_buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    lassign [lindex $best 1] net tap_arrival x y promised long
+    $tap_cell swapMaster [[ord::get_db] findMaster [expr {$long ? $tap_buffer : [lindex $tap_buffers end]}]]
+    set_branch $inst $tap_cell $pin_cell $long
+    move_tap $tap_cell $net $x $y
+    if {!$long} {
+        set pin_net [[$pin_cell findITerm Y] getNet]
+        odb::dbInst_destroy $pin_cell
+        odb::dbNet_destroy $pin_net
+        set pin_cell $tap_cell
         estimate_parasitics -placement
-        if {$earliest - [pin_arrival $pin] < 0} {
-            $tap_buffer_inst swapMaster [[ord::get_db] findMaster $strong_tap_buffer]
-            estimate_parasitics -placement
-        }
     }
-
-    dict set macro_leads $name [list $earliest $tap_arrival [$net getName] [llength $registers]]
+    dict set macro_branches $name [list $registers $tap_cell $pin_cell $tap_arrival [$net getName]]
 }
 
-# Later taps on a shared net move the earlier macros' clocks, so every lead is read again
-# and padded once all macros hang on the tree.
-dict for {name entry} $macro_leads {
-    lassign $entry earliest tap_arrival net_name register_count
+# TRIM
+# Later taps on a shared net move the earlier macros' clocks, so every advance is read
+# again once all macros hang on the tree. The pin buffer's size sets the advance within
+# the window, and delay buffers ahead of the tap buffer take off what the slowest size
+# leaves over 40 ps. Of all the sizes and delay buffer counts tried, the one nearest the
+# window stays.
+proc branch_lead {registers pin} {
+    expr {[earliest_arrival $registers] - [pin_arrival $pin]}
+}
+
+proc window_miss {lead} {
+    global macro_lead_low macro_lead_high macro_lead_aim
+    expr {100.0 * max(0.0, $macro_lead_low - $lead, $lead - $macro_lead_high) + abs($lead - $macro_lead_aim)}
+}
+
+dict for {name branch} $macro_branches {
+    lassign $branch registers tap_cell pin_cell tap_arrival net_name
     set pin "$name/clk"
     set suffix [string map {/ _} $name]
-    # The delay buffers stand ahead of the tap buffer, which keeps driving the macro's pin:
-    # a BUFx2 at the pin itself took 50 ps and left macros behind their registers (trial
-    # t9). A buffer that takes the advance under 30 ps is taken back.
-    set tap_buffer_name [plain_name [[[[[[odb_inst $name] findITerm clk] getNet] getFirstOutput] getInst] getName]]
-    for {set count 0} {$count < 8} {incr count} {
-        if {$earliest - [pin_arrival $pin] <= $macro_lead_high} {
-            break
-        }
-        set pad [odb_inst [insert_buffer -buffer_cell $delay_buffer \
-            -load_pins [list [get_pins $tap_buffer_name/A]] \
-            -buffer_name clock_lead_buffer_${suffix}_$count -net_name clock_lead_${suffix}_$count]]
-        estimate_parasitics -placement
-        if {$earliest - [pin_arrival $pin] < $macro_lead_low} {
-            set input_net [[$pad findITerm A] getNet]
-            set output_net [[$pad findITerm Y] getNet]
-            set tap_input [[odb_inst $tap_buffer_name] findITerm A]
-            $tap_input disconnect
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $output_net
-            $tap_input connect $input_net
+    set tap_input_name "[plain_name [$tap_cell getName]]/A"
+    set pads {}
+    set states {}
+    while {1} {
+        set slowest 1e9
+        set sizes [expr {$pin_cell eq $tap_cell ? $tap_buffers : $pin_buffers}]
+        foreach cell $sizes {
+            $pin_cell swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
+            set lead [branch_lead $registers $pin]
+            lappend states [list [window_miss $lead] [llength $pads] $cell $lead]
+            set slowest [expr {min($slowest, $lead)}]
+        }
+        if {$slowest <= $macro_lead_high || [llength $pads] >= 4} {
             break
         }
+        set pad [odb_inst [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $tap_input_name]] \
+            -buffer_name clock_lead_buffer_${suffix}_[llength $pads] -net_name clock_lead_${suffix}_[llength $pads]]]
+        $pad setLocation {*}[$tap_cell getLocation]
+        lappend pads $pad
     }
-    puts [format "macro clock: %-45s lead %6.1f ps, tap %6.1f ps on %s, %d registers" $name \
-        [expr {$earliest - [pin_arrival $pin]}] $tap_arrival $net_name $register_count]
+    lassign [lindex [lsort -real -index 0 $states] 0] miss pad_count cell lead
+    while {[llength $pads] > $pad_count} {
+        set pad [lindex $pads end]
+        set input_net [[$pad findITerm A] getNet]
+        set output_net [[$pad findITerm Y] getNet]
+        set tap_input [$tap_cell findITerm A]
+        $tap_input disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output_net
+        $tap_input connect $input_net
+        set pads [lrange $pads 0 end-1]
+    }
+    $pin_cell swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    lassign [centre_of $tap_cell] tap_x tap_y
+    lassign [centre_of $pin_cell] pin_x pin_y
+    puts [format "macro clock: %-45s lead %6.1f ps, tap %6.1f ps on %s, %s at the pin, %d delay buffers, branch %.1f um" \
+        $name [branch_lead $registers $pin] $tap_arrival $net_name $cell $pad_count \
+        [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]
 }
 
 # LATE LEAVES
@@ -572,9 +719,12 @@ dict for {name entry} $macro_leads {
 # which the builder sizes for slew rather than delay (52 to 57 ps at that level in run
 # r24). Each round takes the clk_dsp registers later than late_target and steps the
 # buffer above their leaf gate, or their own leaf buffer, up one size in clock_buffers.
-# A round that does not bring the latest register earlier is taken back: a larger buffer
-# loads the level above it, and growing 70 leaf buffers at once put the latest register
-# 2 ps later in a trial. This comes after the macro taps, whose buffers load the tree.
+# A round that puts the latest register more than 2 ps later is taken back: a larger
+# buffer loads the level above it, and growing 70 leaf buffers at once put the latest
+# register 2 ps later in a trial. The estimate does not resolve a smaller step: a first
+# round taken back over 0.9 ps left routed insertion 9 ps later than the same tree with
+# it kept (run r27, trials t32 and t34). This comes after the macro taps, whose buffers
+# load the tree.
 set late_target 332.0
 set port_net [[$block findBTerm clk_dsp] getNet]
 
@@ -655,7 +805,7 @@ for {set round 0} {$round < 4 && [dict size $leaf_buffers]} {incr round} {
     lassign [late_leaves] after next_buffers
     puts [format "late leaves: round %d, %d leaf buffers one size up, latest clk_dsp register %.1f ps, before %.1f ps" \
         $round [dict size $leaf_buffers] $after $latest]
-    if {$after >= $latest} {
+    if {$after > $latest + 2.0} {
         dict for {leaf sizes} $leaf_buffers {
             $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
         }
@@ -740,6 +890,7 @@ proc register_arrivals {pattern} {
 set read_pattern u_fft_engine/u_readout/pair_*/CLK
 set capture_pattern u_fft_engine/u_readout/capture_*/CLK
 set handoff_lead 20.0
+set handoff_lead_fast 15.0
 set handoff_window 70.0
 set read_latest 338.0
 set handoff_leaf_distance 40.0
@@ -778,16 +929,37 @@ foreach pin [get_pins -hierarchical $capture_pattern] {
     lappend captures [list $register $partner]
 }
 
+# The early arrival at a pin, which with both corners loaded is the fast corner's.
+proc pin_arrival_fast {pin} {
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] != 1} {
+        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {[llength $pins] != 1} {
+        error "no single pin $pin"
+    }
+    set value [get_property $pins arrival_min_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "no early clock arrival at $pin"
+    }
+    return $value
+}
+
+# The lowest and highest lead at SS, the lowest at FF, and the worst margin over the two
+# aims.
 proc pair_leads {pairs} {
     set low 1e9
     set high -1e9
+    set fast_low 1e9
     foreach pair $pairs {
         lassign $pair capture read
         set lead [expr {[pin_arrival [clock_pin_of $read]] - [pin_arrival [clock_pin_of $capture]]}]
+        set fast_lead [expr {[pin_arrival_fast [clock_pin_of $read]] - [pin_arrival_fast [clock_pin_of $capture]]}]
         set low [expr {min($low, $lead)}]
         set high [expr {max($high, $lead)}]
+        set fast_low [expr {min($fast_low, $fast_lead)}]
     }
-    list $low $high
+    list $low $high $fast_low [expr {min($low - $::handoff_lead, $fast_low - $::handoff_lead_fast)}]
 }
 
 proc gate_latest {gate} {
@@ -803,15 +975,17 @@ proc gate_latest {gate} {
 # LAUNCH DELAY
 # One buffer ahead of a leaf gate's clock input delays its registers by about 10 to 30 ps
 # as its size falls. The sizes are tried from the strongest, and the first whose read
-# registers lead by handoff_lead stays; where none does, the one with the best lead that
-# keeps the gate's registers within read_latest stays, and where none keeps them there,
-# the gate takes no buffer.
+# registers lead by handoff_lead at SS and by handoff_lead_fast at FF stays; where none
+# does, the one with the best margin that keeps the gate's registers within read_latest
+# stays, and where none keeps them there, the gate takes no buffer. The tag pairs lead
+# far less at FF than at SS, since their capture leaves sit behind long wires, which do
+# not speed up with the cells (run r27, trial t34: 11.9 ps at SS, -3.5 ps at FF).
 set delayed 0
 dict for {gate pairs} $by_gate {
     set name [plain_name [$gate getName]]
     set suffix [string map {/ _} $name]
-    lassign [pair_leads $pairs] low high
-    if {$low >= $handoff_lead} {
+    lassign [pair_leads $pairs] low high fast_low margin
+    if {$margin >= 0} {
         continue
     }
     lassign [$gate getLocation] gate_x gate_y
@@ -823,12 +997,12 @@ dict for {gate pairs} $by_gate {
     foreach cell $launch_delay_cells {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        lassign [pair_leads $pairs] low high
+        lassign [pair_leads $pairs] low high fast_low margin
         set latest [gate_latest $gate]
-        if {$latest <= $read_latest && ($best eq "" || $low > [lindex $best 1])} {
-            set best [list $cell $low $latest]
+        if {$latest <= $read_latest && ($best eq "" || $margin > [lindex $best 1])} {
+            set best [list $cell $margin $latest]
         }
-        if {$low >= $handoff_lead && $latest <= $read_latest} {
+        if {$margin >= 0 && $latest <= $read_latest} {
             break
         }
     }
@@ -847,9 +1021,9 @@ dict for {gate pairs} $by_gate {
         estimate_parasitics -placement
         incr delayed
     }
-    lassign [pair_leads $pairs] low high
-    puts [format "readout launch: %-55s %2d read registers, delay %s, leads %.1f to %.1f ps, latest register %.1f ps" \
-        $name [llength $pairs] $cell $low $high [gate_latest $gate]]
+    lassign [pair_leads $pairs] low high fast_low
+    puts [format "readout launch: %-55s %2d read registers, delay %s, leads %.1f to %.1f ps, %.1f ps at FF, latest register %.1f ps" \
+        $name [llength $pairs] $cell $low $high $fast_low [gate_latest $gate]]
 }
 puts "readout launch: $delayed leaf gates delayed"
 
@@ -868,7 +1042,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [centre_of [[$net getFirstOutput] getInst]] x y
-    dict set est_leaves $net [list [pin_arrival [clock_pin_of $inst]] $x $y]
+    dict set est_leaves $net [list [pin_arrival [clock_pin_of $inst]] $x $y [pin_arrival_fast [clock_pin_of $inst]]]
 }
 puts "readout capture: [dict size $est_leaves] clk_est leaf nets"
 
@@ -876,26 +1050,28 @@ set moved 0
 foreach entry $captures {
     lassign $entry capture read
     set read_arrival [pin_arrival [clock_pin_of $read]]
+    set read_fast [pin_arrival_fast [clock_pin_of $read]]
     set lead [expr {$read_arrival - [pin_arrival [clock_pin_of $capture]]}]
-    if {$lead >= $handoff_lead} {
+    set fast_lead [expr {$read_fast - [pin_arrival_fast [clock_pin_of $capture]]}]
+    if {$lead >= $handoff_lead && $fast_lead >= $handoff_lead_fast} {
         continue
     }
     lassign [centre_of $capture] x y
     set best ""
     set best_distance $handoff_leaf_distance
     dict for {net leaf} $est_leaves {
-        lassign $leaf arrival leaf_x leaf_y
+        lassign $leaf arrival leaf_x leaf_y fast_arrival
         set leaf_lead [expr {$read_arrival - $arrival}]
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$leaf_lead >= $handoff_lead + 2.0 && $leaf_lead <= $handoff_window - 10.0
-            && $distance < $best_distance} {
+            && $read_fast - $fast_arrival >= $handoff_lead_fast + 2.0 && $distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
     if {$best eq ""} {
-        puts [format "readout capture: %s leads by %.1f ps and no clk_est leaf within %.0f um serves it" \
-            [plain_name [$capture getName]] $lead $handoff_leaf_distance]
+        puts [format "readout capture: %s leads by %.1f ps, %.1f ps at FF, and no clk_est leaf within %.0f um serves it" \
+            [plain_name [$capture getName]] $lead $fast_lead $handoff_leaf_distance]
         continue
     }
     set iterm [$capture findITerm CLK]
@@ -906,13 +1082,13 @@ foreach entry $captures {
 estimate_parasitics -placement
 puts "readout capture: $moved capture registers moved to another clk_est leaf"
 
-lassign [pair_leads $captures] low high
+lassign [pair_leads $captures] low high fast_low
 set read_early [tcl::mathfunc::min {*}[register_arrivals $read_pattern]]
 set read_late [tcl::mathfunc::max {*}[register_arrivals $read_pattern]]
 set capture_early [tcl::mathfunc::min {*}[register_arrivals $capture_pattern]]
 set capture_late [tcl::mathfunc::max {*}[register_arrivals $capture_pattern]]
-puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps, leads %.1f to %.1f ps" \
-    $read_early $read_late $capture_early $capture_late $low $high]
+puts [format "readout handoff: read %.1f to %.1f ps, capture %.1f to %.1f ps, leads %.1f to %.1f ps, %.1f ps at FF" \
+    $read_early $read_late $capture_early $capture_late $low $high $fast_low]
 
 # TIMING WITH THE TREES
 # The port budgets count from the mean clock arrival, which the constraints take from the

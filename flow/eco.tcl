@@ -53,6 +53,94 @@ foreach net [expr {$hold_only ? {} : [$block getNets]}] {
 }
 puts "eco: $stronger handoff read registers take the strongest drive"
 
+# MACRO CLOCK TRIM
+# A macro's advance over its earliest driving register moved by up to 17 ps between the
+# tree's placement estimate and the extracted routes (run r27). In the func pass with
+# both corners loaded, the buffer that drives each macro clock pin takes the size that
+# brings the extracted advance at SS nearest 35 ps, a size within 30 to 40 ps first. Only
+# BUFx6f and up are tried, and none that takes the pin over 65 ps at SS: a BUFx4 chosen
+# on the old routes came out at 94 ps at TT once its cell was placed and routed again
+# (run r27, trial t44). The tap buffer of a short branch keeps small input pins.
+proc macro_registers {macro} {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *DFF* $master] || [string match SDF* $master]} {
+                dict set registers [string map {\\/ /} [$inst getName]]/CLK 1
+                break
+            }
+            if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    dict keys $registers
+}
+
+proc macro_advance {macro registers} {
+    set earliest 1e9
+    foreach pin $registers {
+        set earliest [expr {min($earliest, [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise])}]
+    }
+    expr {$earliest - [get_property [get_pins [string map {\\/ /} [$macro getName]]/clk] arrival_max_rise]}
+}
+
+set macro_trim_sizes {
+    clock_pin_buffer_* {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    clock_tap_buffer_* {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
+# SS slew well inside the 60 ps at TT (0.73 of the SS figure in run r27)
+set macro_trim_slew 65.0
+set trimmed 0
+foreach macro [expr {$mode eq "func" && !$hold_only ? [$block getInsts] : {}}] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set driver [[[[$macro findITerm clk] getNet] getFirstOutput] getInst]
+    set sizes {}
+    dict for {pattern cells} $macro_trim_sizes {
+        if {[string match $pattern [$driver getName]]} {
+            set sizes $cells
+        }
+    }
+    if {![llength $sizes]} {
+        error "eco: macro [$macro getName] has no branch buffer at its clock pin"
+    }
+    set registers [macro_registers $macro]
+    set original [[$driver getMaster] getName]
+    set best {}
+    foreach cell [lsort -unique [concat $original $sizes]] {
+        $driver swapMaster [[ord::get_db] findMaster $cell]
+        set advance [macro_advance $macro $registers]
+        set miss [expr {100.0 * max(0.0, 30.0 - $advance, $advance - 40.0) + abs($advance - 35.0)}]
+        set slew [get_property [get_pins [string map {\\/ /} [$macro getName]]/clk] slew_max]
+        if {$slew > $macro_trim_slew && $cell ne $original} {
+            continue
+        }
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $cell $advance]
+        }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    if {[lindex $best 1] ne $original} {
+        incr trimmed
+    }
+    puts [format "eco: macro %-45s advance %6.1f ps with %s, was %s" [string map {\\/ /} [$macro getName]] \
+        [lindex $best 2] [lindex $best 1] $original]
+}
+puts "eco: $trimmed macro clock buffers resized"
+
 # Case analysis holds scan_mode in both modes, so no repair has looked at the nets behind
 # it. They are freed for one design repair in the shift pass, which mends their slew.
 if {$hold_only} {
