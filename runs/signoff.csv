@@ -2,16 +2,16 @@ name,figure,value
 channelbill,bench_four_channel_cycles,38056
 channelbill,bench_transform_cycles,6218
 channelbill,bench_update_cycles,4132
-channelbill,cell_area_um2,15980.5
+channelbill,cell_area_um2,15998.6
 channelbill,core_area_um2,90878.9
 channelbill,die_area_um2,90878.9
 channelbill,excepted_endpoints,41160
 channelbill,exceptions,17
-channelbill,hold_slack_ns,0.008911
+channelbill,hold_slack_ns,0.008264
 channelbill,max_delays_ns,10.9766
 channelbill,period_ns,0.976562
-channelbill,power_mw,152.631
-channelbill,setup_slack_ns,0.039192
+channelbill,power_mw,152.929
+channelbill,setup_slack_ns,0.028819
 channelbill,synth_cells,80039
 channelbill,timed_endpoints,112868
-channelbill,wire_length_um,1.6554e+06
+channelbill,wire_length_um,1.66554e+06
