@@ -386,9 +386,8 @@ Clock arrival plan
 
 The three related clocks share one tree from the clk_dsp port, so their
 windows are planned together. Each figure is a register clock pin's arrival at
-SS, routed and extracted, with the late derate. The measured column is trial
-t14 of run r25; the clean build of release 1.1 (run r26) gave the same
-figures.
+SS, routed and extracted, with the late derate. The measured column is release
+1.2's build (run r28); release 1.1 (run r26) is given beside it.
 
 .. list-table:: Arrival plan of the related clocks at SS
    :header-rows: 1
@@ -396,36 +395,44 @@ figures.
    * - Figure
      - Plan
      - Set by
-     - Measured (t14)
+     - Measured (r28)
+     - Release 1.1 (r26)
    * - clk_dsp, earliest to latest register
      - 285 to 340 ps
      - the builder's tree over the cloned bank gates, leaf buffers above the
        latest registers one size up
+     - 289.8 to 344.9 ps
      - 287.6 to 340.9 ps
    * - clk_est, earliest to latest register
      - 265 to 315 ps
      - the clk_est gate clocked from the root buffer's net
+     - 269.0 to 313.0 ps
      - 267.5 to 310.1 ps
    * - clk_ctl, earliest to latest register
      - 310 to 345 ps
      - the builder's balance
+     - 315.4 to 342.2 ps
      - 311.6 to 337.6 ps
    * - read registers (``pair_*``)
      - 285 to 340 ps
      - their leaf gates, with one delay buffer ahead of a gate whose bits lead
-       by less than 20 ps at placement
+       by less than 20 ps at SS or 15 ps at FF at placement
+     - 290.6 to 339.0 ps
      - 288.3 to 337.7 ps
    * - capture registers (``capture_*``)
      - 265 to 315 ps
      - clk_est's own leaves
+     - 270.0 to 313.0 ps
      - 268.9 to 306.5 ps
    * - handoff lead, read less capture
      - 13 to 70 ps
      - the two rows above, pair by pair
+     - 13.2 to 62.2 ps
      - 14.5 to 64.3 ps
    * - worst crossing difference, SS / FF
      - 80 ps
      - the crossing report, pair by pair
+     - 62.2 / 62.6 ps
      - 64.3 / 63.0 ps
 
 The windows fit only with clk_est moved. The builder ends the three clocks at
@@ -453,6 +460,306 @@ slack; t11: -0.7 and 2.5 ps; t14: 9.5 and 10.1 ps). A lead of 13 ps at SS,
 routed, therefore keeps about 8 ps of hold at FF. Routing moved the worst lead
 by up to 9 ps from placement (t11: 13.0 to 4.5 ps), so the flow aims at 20 ps
 at placement and delays a read registers' leaf gate that falls short.
+
+Macro clock plan
+~~~~~~~~~~~~~~~~
+
+Each SRAM is clocked 30 to 40 ps ahead of the earliest register that drives
+its inputs at SS, and ahead of it at FF, so that the macros' 50 ps of hold
+comes from the clock rather than from hold cells on every input. Its clock pin
+must see at most 60 ps of slew at TT, the figure that sign-off holds at the
+register clock pins (``make macro-clock-slew`` gives the verdict, since the
+sign-off command's clock check does not read macro pins), and its branch may
+load the tree with one small input pin.
+
+A macro's branch is a BUFx4 tap buffer (0.54 fF input) beside the tree
+buffer whose input net it taps, and a pin buffer beside the clock pin on the
+pin's side of the macro. Where the tap lies within 40 um of the pin, one buffer
+(BUFx4 to BUFx8) at the tap drives the pin. BUFx2 delay buffers ahead of the
+tap buffer take off what the slowest pin buffer leaves over 40 ps. The branch
+delays come from run r26's routed branches: a BUFx4 over 75 um took 33 ps, the
+wire to the pin buffer 6 ps and a BUFx4 pin buffer into the pin's 25 fF 57 ps
+at SS (trial t27), so the tap search orders its candidates by 60 ps plus 0.4 ps
+per um for a long branch and 35 ps plus 0.3 ps per um for a short one, and then
+measures each candidate with the whole branch in place. A BUFx4 into 25 fF
+gives about 56 ps of slew at SS and 39 ps at TT, a BUFx12f about 24 and 18 ps.
+
+The candidates are the taps in the lower half of the chain of buffers above
+each driving register and every tree buffer within 60 um of the pin whose
+arrival is past half the earliest register's. Upper taps are tried only where
+none of those clocks the macro ahead of its earliest register, because each
+tap loads its net: eleven taps on one second-level net put 7 ps on every
+register below it (run r27). After routing, the ECO's func pass resizes the
+buffer at each pin (BUFx6f to BUFx12f, at most 65 ps at SS) toward 35 ps on
+the extracted routes, since the advance moved by up to 17 ps between the
+placement estimate and the routes.
+
+The table gives each macro's branch as built and measured (``make
+macro-clock-table`` on run r28). The planned advance is the tree stage's
+placement estimate. Arrivals and the advance at SS are in ps, and the slew is
+at SS and TT.
+
+.. list-table:: Macro clock branches, run r28
+   :header-rows: 1
+
+   * - Macro
+     - Tap net
+     - Tap
+     - Branch cells, tap first
+     - Branch (um)
+     - Planned advance
+     - Pin arrival
+     - Pin slew SS / TT
+     - Earliest register
+     - Advance SS / FF
+   * - ``u_twiddle_0``
+     - ``clknet_2_2_0_clk_dsp``
+     - 189.6
+     - BUFx4, BUFx12f
+     - 64
+     - 34.1
+     - 270.3
+     - 24.3 / 18.1
+     - 304.2
+     - 33.9 / 25.1
+   * - ``u_twiddle_1``
+     - ``clknet_2_2_0_clk_dsp``
+     - 189.6
+     - BUFx4, BUFx12f
+     - 53
+     - 35.4
+     - 266.3
+     - 23.0 / 16.8
+     - 303.6
+     - 37.3 / 26.6
+   * - ``u_work_s0_b0``
+     - ``clknet_3_8__f_clk_dsp``
+     - 233.1
+     - BUFx8
+     - 11
+     - 35.1
+     - 277.6
+     - 36.0 / 26.8
+     - 311.8
+     - 34.2 / 19.0
+   * - ``u_work_s0_b1``
+     - ``clknet_2_2_0_clk_dsp``
+     - 191.6
+     - BUFx2, BUFx4
+     - 21
+     - 31.0
+     - 275.6
+     - 65.6 / 47.6
+     - 311.6
+     - 36.0 / 23.2
+   * - ``u_work_s1_b0``
+     - ``clknet_3_0__f_clk_dsp``
+     - 221.9
+     - BUFx8
+     - 20
+     - 33.1
+     - 273.6
+     - 41.6 / 32.3
+     - 309.0
+     - 35.5 / 10.4
+   * - ``u_work_s1_b1``
+     - ``clknet_leaf_1_clk_dsp``
+     - 135.8
+     - BUFx2, BUFx4, BUFx8
+     - 156
+     - 29.8
+     - 269.6
+     - 33.8 / 24.0
+     - 309.0
+     - 39.4 / 23.6
+   * - ``u_capture_c0_b0_m0``
+     - ``clknet_2_0_0_clk_dsp``
+     - 174.2
+     - BUFx4, BUFx6f
+     - 62
+     - 32.9
+     - 266.7
+     - 38.0 / 26.6
+     - 302.9
+     - 36.2 / 25.6
+   * - ``u_capture_c0_b0_m1``
+     - ``clknet_2_0_0_clk_dsp``
+     - 174.2
+     - BUFx4, BUFx6f
+     - 69
+     - 31.5
+     - 269.9
+     - 38.5 / 27.1
+     - 302.8
+     - 32.9 / 23.5
+   * - ``u_capture_c0_b1_m0``
+     - ``clknet_3_4__f_clk_dsp``
+     - 235.3
+     - BUFx6f
+     - 5
+     - 23.5
+     - 277.8
+     - 42.0 / 30.8
+     - 303.9
+     - 26.1 / 16.1
+   * - ``u_capture_c0_b1_m1``
+     - ``clknet_3_4__f_clk_dsp``
+     - 235.2
+     - BUFx6f
+     - 11
+     - 23.7
+     - 279.3
+     - 45.1 / 33.7
+     - 306.9
+     - 27.6 / 17.6
+   * - ``u_capture_c1_b0_m0``
+     - ``clknet_1_0_0_clk_dsp``
+     - 122.8
+     - BUFx4, BUFx12f
+     - 270
+     - 24.8
+     - 276.1
+     - 29.0 / 21.4
+     - 309.4
+     - 33.3 / 6.0
+   * - ``u_capture_c1_b0_m1``
+     - ``clknet_1_0_0_clk_dsp``
+     - 122.9
+     - BUFx4, BUFx12f
+     - 268
+     - 29.0
+     - 274.4
+     - 29.8 / 22.2
+     - 310.1
+     - 35.7 / 10.2
+   * - ``u_capture_c1_b1_m0``
+     - ``clknet_leaf_1_clk_dsp``
+     - 136.7
+     - BUFx4, BUFx4
+     - 147
+     - 29.1
+     - 268.0
+     - 56.4 / 38.9
+     - 306.8
+     - 38.9 / 36.4
+   * - ``u_capture_c1_b1_m1``
+     - ``clknet_leaf_1_clk_dsp``
+     - 136.6
+     - BUFx4, BUFx4
+     - 142
+     - 31.1
+     - 263.6
+     - 56.2 / 38.8
+     - 306.9
+     - 43.3 / 39.7
+   * - ``u_capture_c2_b0_m0``
+     - ``clknet_leaf_1_clk_dsp``
+     - 136.7
+     - BUFx2, BUFx2, BUFx4, BUFx4
+     - 76
+     - 33.4
+     - 275.1
+     - 55.3 / 38.0
+     - 304.6
+     - 29.5 / 20.5
+   * - ``u_capture_c2_b0_m1``
+     - ``clknet_leaf_1_clk_dsp``
+     - 136.7
+     - BUFx2, BUFx2, BUFx4, BUFx4
+     - 74
+     - 35.1
+     - 274.3
+     - 56.1 / 38.9
+     - 304.6
+     - 30.3 / 21.1
+   * - ``u_capture_c2_b1_m0``
+     - ``clknet_2_2_0_clk_dsp``
+     - 193.1
+     - BUFx4, BUFx12f
+     - 62
+     - 32.0
+     - 275.4
+     - 24.6 / 18.4
+     - 305.7
+     - 30.3 / 18.9
+   * - ``u_capture_c2_b1_m1``
+     - ``clknet_2_2_0_clk_dsp``
+     - 193.0
+     - BUFx4, BUFx12f
+     - 58
+     - 34.0
+     - 273.8
+     - 23.3 / 17.1
+     - 305.7
+     - 31.9 / 20.3
+   * - ``u_capture_c3_b0_m0``
+     - ``clknet_3_5_0_clk_dsp``
+     - 243.1
+     - BUFx6f
+     - 13
+     - 10.5
+     - 286.5
+     - 42.7 / 31.2
+     - 300.8
+     - 14.3 / 9.0
+   * - ``u_capture_c3_b0_m1``
+     - ``clknet_3_5_0_clk_dsp``
+     - 243.2
+     - BUFx6f
+     - 1
+     - 15.8
+     - 283.4
+     - 37.4 / 26.1
+     - 301.0
+     - 17.5 / 11.4
+   * - ``u_capture_c3_b1_m0``
+     - ``clknet_2_2_0_clk_dsp``
+     - 199.8
+     - BUFx8
+     - 28
+     - 36.3
+     - 257.5
+     - 46.6 / 37.1
+     - 306.3
+     - 48.7 / 28.2
+   * - ``u_capture_c3_b1_m1``
+     - ``clknet_2_2_0_clk_dsp``
+     - 199.8
+     - BUFx8
+     - 27
+     - 38.8
+     - 257.3
+     - 46.1 / 36.7
+     - 306.1
+     - 48.7 / 28.2
+   * - ``u_estimate_b0``
+     - ``clknet_3_2_0__025450_``
+     - 202.4
+     - BUFx6f
+     - 12
+     - 31.3
+     - 245.6
+     - 42.9 / 31.4
+     - 273.3
+     - 27.7 / 21.9
+   * - ``u_estimate_b1``
+     - ``clknet_3_2_0__025450_``
+     - 202.4
+     - BUFx6f
+     - 22
+     - 25.8
+     - 249.5
+     - 50.1 / 37.9
+     - 273.3
+     - 23.8 / 19.4
+
+Fourteen macros meet the window at SS and every macro is ahead at FF (6.0 ps
+and up). The two capture_c3_b0 macros take the latest tap that reaches their
+pins, beside them in the top row, and stay at 14 and 18 ps: an earlier tap is
+an upper one, and trial t41 of run r27, which gave upper taps to every macro
+under 30 ps, kept only 3.3 ps of hold on the readout handoff at FF. The
+estimate banks, the capture_c0_b1 macros and capture_c2_b0_m0 fall 0.5 to
+6.2 ps short, and three macros lie 3.3 to 8.7 ps over.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -560,16 +867,14 @@ the builder's trees. After the build, ``flow/clock.tcl``:
 - clocks the clk_est gate from the root buffer's net, with the gate and the
   buffer that it drives beside the first tree buffer;
 - restitches the scan chains by clock leaf;
-- hangs each SRAM's clock pin on the register tree through a BUFx4 tap buffer,
-  30 to 40 ps ahead of its earliest driving register where a tap allows it, a
-  tap above a leaf gate included, and a BUFx12f tap buffer for a macro that no
-  tap brings ahead of that register;
-- grows the leaf buffers above the latest clk_dsp registers by one size where
-  that brings the latest register earlier;
+- hangs each SRAM's clock pin on the register tree through a tap buffer and a
+  pin buffer, as the macro clock plan describes;
+- grows the leaf buffers above the latest clk_dsp registers by one size, unless
+  that puts the latest register more than 2 ps later at placement;
 - puts the divider registers on a clk_dsp leaf near the median register;
 - delays a read registers' leaf gate whose bits lead their capture registers by
-  less than 20 ps at placement, by one buffer ahead of its clock input, while
-  its registers stay under 338 ps.
+  less than 20 ps at SS or 15 ps at FF at placement, by one buffer ahead of its
+  clock input, while its registers stay under 338 ps.
 
 Structures built against the budget and not kept:
 
