@@ -465,3 +465,160 @@ r25) and of the full build (run r26).
        to 373.1 ps (r24) to 267.5 to 310.1 ps (t14). The generated clock is
        defined on the gate's output pin, which keeps its name.
      - ``make clock-tree``, sign-off ``sdc``
+
+Review of the macro clock branches
+----------------------------------
+
+The flow of commit 1c63d7c gives each SRAM clock a branch of its own: a small
+tap buffer beside a tree buffer, a pin buffer beside the clock pin (one buffer
+where the tap lies within 40 um), delay buffers ahead of the tap buffer, taps
+taken from the lower half of the registers' chains or from tree buffers near
+the pin, and an ECO pass that resizes the buffer at each pin on the extracted
+routes. The change was reviewed once from the requirements and the plan alone.
+The outcomes give the figures of release 1.2's build (run r28), whose final
+database is byte-identical to trial t46 of run r27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-37
+     - Macro output hold at FF: a larger advance brings the read data earlier
+       into the capturing registers, and the views' 218 ps clock-to-output is
+       typical and flat in slew.
+     - medium
+     - Sign-off hold at FF on paths from macro outputs is at least +123.6
+       ps in both modes (release 1.1: +113.9 ps), from
+       ``capture_c1_b1_m0`` into ``u_channel_1/read_data_q[67]`` (run r28,
+       the sign-off command's per-endpoint slack table).
+     - sign-off hold at FF in both modes
+   * - DR-38
+     - Register-to-macro setup at SS: the macro's capture edge comes earlier
+       by its advance over the launching register, up to about 85 ps.
+     - low
+     - Sign-off setup at SS into macro inputs is at least +134.1 ps
+       (release 1.1: +202.4 ps), into ``capture_c1_b1_m1``'s write data, and
+       from macro outputs +211.7 ps (release 1.1: +331.0 ps). Both rest on
+       the typical-only views, which sign-off notes (run r28).
+     - sign-off setup at SS
+   * - DR-39
+     - Macro input hold at FF: the ECO sets the advance at SS only, and the
+       FF advance is 0.2 to 0.9 of it, so a trimmed macro can lose hold that
+       its inputs' hold cells were sized for.
+     - high
+     - The trim runs in the func pass before its hold repair, and the two
+       fast-corner passes repair hold after it. Sign-off hold at FF into macro inputs is at least +16.3 ps in both
+       modes (release 1.1: +18.6 ps), into ``capture_c1_b0_m1``; the own
+       check reads at least +20.1 ps at FF at every macro input (run r28).
+     - sign-off hold at FF, ``make clock-advance`` at FF
+   * - DR-40
+     - The ECO's resize moves a wider cell in full rows and channels and
+       reroutes its nets, so the advance and the pin slew move again.
+     - medium
+     - Seen in trial t44: a BUFx4 read at under 75 ps of slew at SS on the old
+       routes came out at 93.9 ps at TT. The trim now tries BUFx6f and up and
+       keeps the pin under 65 ps at SS; r28's pins are at most 47.6 ps at TT.
+       Four buffers were resized, and DRC, routing and the floorplan check
+       pass on the ECO's database. Sign-off's ``drc``, ``routing`` and ``placement`` pass on run
+       r28.
+     - ``make macro-clock-slew``, sign-off ``drc``, ``routing``, ``placement``
+   * - DR-41
+     - A short branch's tap buffer drives the pin, so its size loads the tree
+       net directly, and the ECO may grow it.
+     - medium
+     - Short-branch tap buffers stay within BUFx4 to BUFx8 (0.54 to 1.20 fF)
+       at the tree and in the trim. About 6 fF of taps put 7 ps on a subtree
+       (run r27), so two grown taps on one net would cost about 1 ps.
+     - ``make clock-tree``
+   * - DR-42
+     - Taps load the register tree: seven taps sit on
+       ``clknet_2_2_0_clk_dsp`` and five on ``clknet_leaf_1_clk_dsp``, and
+       upper taps cost the readout handoff's hold at FF.
+     - medium
+     - clk_dsp insertion 344.9 ps at SS, 5.1 ps inside the limit and 4.9 ps
+       over the plan's aim (open, ``clock-insertion-aim``); skew 55.1 ps;
+       handoff lead at FF 8.5 to 62.6 ps, own check hold +11.3 ps.
+     - ``make clock-tree``, ``make clock-advance``
+   * - DR-43
+     - The readout's read registers take the working buffers' read data, so
+       their setup starts at the work banks' clock pins, which now lie 34 to
+       39 ps ahead of their registers, on typical-only views.
+     - medium
+     - Sign-off setup at SS into the read registers is at least +175.1 ps
+       (release 1.1: +148.7 ps), on typical-only views (run r28).
+     - sign-off setup at SS
+   * - DR-44
+     - Static IR drop at the new cells: pin buffers up to BUFx12f beside the
+       macro pins, and two branch cells in the top row beside
+       capture_c3_b0_m1, where release 1.1 peaked at 16.2 mV.
+     - high
+     - VDD 2.28% (15.9 mV; release 1.1: 2.31%) and VSS 1.84% (12.9 mV;
+       release 1.1: 1.72%), both at the east end of a top-row segment beside
+       ``capture_c3_b0_m1``, at the tree buffer ``clkbuf_5_14__f_clk_dsp`` and
+       that macro's tap buffer (run r28). Within the 3% limit, but VSS rose:
+       open in ``ir-drop-top-row``.
+     - sign-off ``ir``
+   * - DR-45
+     - The macro clock pins' slew is checked at TT only, and the branch's
+       internal pins (the pin buffer's input behind up to 270 um of wire) are
+       not among the register clock pins.
+     - medium
+     - ``make macro-clock-slew`` gives SS and FF beside the TT verdict (at
+       most 65.6 ps at SS and 38.1 ps at FF in r28). The branch's internal
+       pins are held by sign-off's slew limit of 320 ps at every corner: the
+       pin buffer's input of ``capture_c1_b0_m1``, behind 268 um of branch,
+       is the block's worst pin at TT and FF (213.1 and 204.8 ps; run r28).
+     - ``make macro-clock-slew``, sign-off ``electrical``
+   * - DR-46
+     - A tap on a gated net or another clock would stop or retime a macro's
+       clock.
+     - high
+     - The candidates are the inputs of buffers and leaf gates on the walk
+       from the macro's own registers up to the macro's original clock net,
+       and of tree buffers that reach that net through buffers and leaf gates
+       only, so every tap is on the macro's own clock above any leaf gate.
+       Equivalence proves the clocks of all 19,554 registers and the
+       6,152 macro inputs equal to the synthesized netlist, and the 24
+       gate-level runs pass on the final netlist (run r28).
+     - sign-off ``equiv``, ``gatesim``
+   * - DR-47
+     - On-chip variation on the separate branch: with an upper or nearby tap
+       the common clock path ends at the tap, so the derates eat part of the
+       advance (about 16 ps of capture_c1_b0_m0's 33.3 ps).
+     - medium
+     - The advance figures are without derates; sign-off's hold and setup
+       carry the derates and the common-path credit. Every macro stays ahead
+       at FF (6.0 ps and up) and the macro inputs keep hold cells.
+     - sign-off hold at FF, ``make hold-classes``
+   * - DR-48
+     - The own skew and crossing checks read register pins only, so a macro
+       read by another domain (the estimate banks into the packet port) is
+       not among the crossing pairs.
+     - medium
+     - Not changed: the 80 ps crossing limit is judged on register pairs, and
+       paths launched by a macro into another domain are timed by sign-off as
+       related clocks. Sign-off passes setup and hold on every such path in both modes
+       (run r28).
+     - sign-off ``slack``, ``crossings``
+   * - DR-49
+     - Pulse width at the macro clock pins behind four-cell branches, and
+       scan-mode hold on the new branches.
+     - low
+     - Sign-off's pulse-width check passes at every corner and mode (least
+       slack 406.5 ps, at a register clock pin), the macros' minimum period
+       passes with 819.6 ps to spare, and shift-mode hold at FF is +8.3 ps,
+       on the readout handoff pair (run r28).
+     - sign-off ``slack`` (pulse width), shift-mode hold at FF
+   * - DR-50
+     - The static drop slows the branch cells where it is largest: 16 mV is
+       about 2.5% of the SS supply, some 2 ps of a 60 to 100 ps branch, which
+       timing at the nominal supply does not see.
+     - low
+     - Not modelled. The advance figures have no margin for it, and every
+       macro keeps at least 6.0 ps of advance at FF.
+     - none
