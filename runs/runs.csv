@@ -49,3 +49,7 @@ r25_t14_finer_launch_delay,final (trial; flow timing both corners),func,32.8,0.0
 r26_release_1_1,sign-off,func,39.2,0.0,8.9,,0,15980,eeb6b1e
 r26_release_1_1,sign-off,shift,4787.5,0.0,8.9,,0,15980,eeb6b1e
 r26_t27_macro_pin_repeaters,final (trial; flow timing both corners),func,41.1,0.0,6.7,,,,trial
+r27_t38_macro_branches,final (trial; flow timing both corners),func,22.6,0.0,11.3,,,,trial
+r27_t46_macro_branches_eco_trim,final (trial; flow timing both corners),func,22.2,0.0,11.3,,,,1c63d7c
+r28_release_1_2,sign-off,func,28.8,0.0,8.3,,0,15999,1c63d7c
+r28_release_1_2,sign-off,shift,4866.8,0.0,8.3,,0,15999,1c63d7c
