@@ -50,7 +50,7 @@ SRAMs). Jitter and skew of the chip's clocks at the ``clk_dsp`` and ``fe_clk``
 pins must stay within those uncertainties.
 
 The block's own trees add the insertion below, from the clock port to the
-mean of the registers on each clock's data ports (run r26, the sign-off's
+mean of the registers on each clock's data ports (run r28, the sign-off's
 figures from extracted parasitics, midway between the early and late
 arrival; the same mean that its port-skew check reads). The chip balances
 its logic around the block against these figures, which the timing models and
@@ -63,17 +63,17 @@ the hand-off SDC carry.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - clk_dsp
-     - 289.5
-     - 193.4
+     - 293.4
+     - 196.1
    * - clk_est
-     - 269.6
-     - 178.0
+     - 272.8
+     - 180.3
    * - clk_ctl
-     - 298.4
-     - 194.3
+     - 302.0
+     - 196.6
    * - fe_clk
-     - 148.6
-     - 96.1
+     - 148.9
+     - 96.5
 
 The dividers take their phase from ``div_sync`` alone, since the divider
 registers have no reset. The chip's clock controller must therefore:
@@ -263,11 +263,11 @@ per macro, so they are estimates.
    * - Figure
      - Value
    * - power on the workload, typical corner
-     - 152.6 mW, of which the macros 123.9 mW (run r26)
+     - 152.9 mW, of which the macros 123.9 mW (run r28)
    * - static drop, VDD
-     - 2.31%, 16.2 mV (run r26)
+     - 2.28%, 15.9 mV (run r28)
    * - static drop, VSS
-     - 1.72%, 12.0 mV (run r26)
+     - 1.84%, 12.9 mV (run r28)
 
 Scan
 ----
@@ -277,7 +277,7 @@ Every register but the divider and reset-synchronizer registers is a scan flop
 ``scan_out[i]`` and lies within one clock domain. The chains are stitched by
 location after placement and restitched by clock leaf after the clock trees,
 each domain's flops cut into chains of equal share, so their lengths belong to
-the layout. Those of run r26 are:
+the layout. Those of run r28 are:
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +466,7 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r26
-the 2,228 pairs differed by at most 64.3 ps at SS and 63.0 ps at FF, the
+``crossing-arrivals``, and the report gives the figures behind it. In run r28
+the 2,228 pairs differed by at most 62.2 ps at SS and 62.6 ps at FF, the
 readout handoff's pairs, whose capture registers are clocked ahead of their
 read registers by design.

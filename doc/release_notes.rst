@@ -4,19 +4,15 @@ Channelbill-USP release notes
 What the release holds
 ----------------------
 
-Release 1.1 is commit eeb6b1e of the repository, whose later commits change
-documents, run records, the open list, one measurement that gives figures
-without a verdict (``make macro-clock-slew``) and the flow's code without its
-result (commit fe78c1c: rebuilt from release 1.1's stages, its clock tree
-and fast-corner ECO passes gave byte-identical databases, and the other
-stages did not run, their inputs and settings unchanged): the specification
+Release 1.2 is commit 1c63d7c of the repository, whose later commits change
+documents, run records and the open list: the specification
 (``doc/plan.rst``, ``doc/interface.rst``), the bit-exact model and its cases,
 the RTL of ``channelbill`` with its 24 SRAM macros, the self-checking
 testbench, the constraints of the ``func`` and ``shift`` modes, and the flow
 that builds the routed block from them. The RTL, the testbench and the
-constraints are those of release 1.0; the flow's clock stage and ECO changed
-(see what changed below). The layout and the integration views are not
-stored in the repository. They are rebuilt from the commit by::
+constraints are those of releases 1.0 and 1.1; the flow's clock stage and ECO
+changed (see what changed below). The layout and the integration views are
+not stored in the repository. They are rebuilt from the commit by::
 
     make signoff     # the block to GDS, the whole sign-off and the own checks
     make handoff     # GDS, LEF, timing models, netlists, SPEF and SDC, each read back
@@ -26,8 +22,8 @@ stored in the repository. They are rebuilt from the commit by::
 Sign-off verdict
 ----------------
 
-Commit eeb6b1e was rebuilt by one ``make signoff`` from a clean checkout
-with an empty build folder (run r26)::
+Commit 1c63d7c was rebuilt by one ``make signoff`` from a clean checkout
+with an empty build folder (run r28)::
 
     SIGNOFF PASS channelbill: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -36,71 +32,65 @@ does not hold the specification's locked copy; it passed in the release run
 below), and every one of the project's own checks passed in the same run (scan
 shift, scan enable, four-state reset, clock tree, crossing arrivals, SLVT
 share, utilization, scan chains, handoff paths, divider start states, clock
-advance, hold cells). ``signoff run signoff/channelbill.toml --release`` on
-that build, with the figures it recorded committed in ``runs/signoff.csv``,
-gave::
+advance, macro clock slew, hold cells). ``signoff run signoff/channelbill.toml --release``
+on that build, from a checkout of the same commit with the figures it recorded
+committed in ``runs/signoff.csv``, gave::
 
     SIGNOFF PASS channelbill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is signed off: the plan signs the block off when ``make
-signoff`` gives SIGNOFF PASS and the project's own checks all pass. The main
-figures: setup +39.2 ps at SS, hold +8.9 ps at FF in both modes (the readout
-handoff), clk_dsp insertion 340.9 ps at SS against 350 (clk_est 310.1 and
-clk_ctl 337.6 against 420; skew 53.3, 42.6 and 25.9 ps within 80), crossing
-arrivals at most 64.3 ps at SS and 63.0 ps at FF, IR drop 2.31% on VDD and
-1.72% on VSS, power 152.6 mW on the workload run at TT, 0 DRC and routing
-violations, 12 of 12 bench runs and 24 of 24 gate-level runs. ``make
-handoff`` and ``make crossing-report`` built and read back every view on
-that build (run r26).
+Release 1.2 is signed off: the plan signs the block off when ``make
+signoff`` gives SIGNOFF PASS and the project's own checks all pass. The main figures: setup +28.8 ps at SS, hold +8.3 ps at FF in both modes (the
+readout handoff), clk_dsp insertion 344.9 ps at SS against 350 (clk_est 313.0
+and clk_ctl 342.2 against 420; skew 55.1, 44.0 and 26.8 ps within 80),
+crossing arrivals at most 62.2 ps at SS and 62.6 ps at FF, macro clock pins at
+most 47.6 ps of slew at TT, every macro ahead of its registers (14.3 to 48.7 ps
+at SS, 6.0 ps and up at FF), IR drop 2.28% on VDD and 1.84% on VSS, power
+152.9 mW on the workload run at TT, 0 DRC and routing violations, 12 of 12
+bench runs and 24 of 24 gate-level runs, hold cells 5,477 (the SRAM class
+1,175). ``make handoff`` and ``make crossing-report`` built and read back
+every view on that build (run r28; 2,228 crossing pairs, none over 80 ps).
 
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its figure and cause. None
 of them fails a check of the sign-off command or an own check; each is an aim
-of the plan beyond its checks, a figure that no check limits, a limit of the
-hand-off views or a testbench weakness.
+of the plan beyond its checks, a limit of the hand-off views or a testbench
+weakness.
 
 Layout
 ~~~~~~
 
 ``clock-insertion-aim``
-    The clk_dsp insertion is 340.9 ps at SS (run r26): inside the 350 ps
-    limit, but 0.9 ps over the 340 ps that the clock arrival plan aims at so
-    that a release keeps margin against routing. Routed insertion moved by up
-    to 7 ps between trials whose clock stages differed only slightly (run
-    r25), so the 9.1 ps inside the limit is about one such scatter. The leaf
-    buffers loaded by five or six clones and the builder's upper levels over
-    long wires set the latest path.
+    The clk_dsp insertion is 344.9 ps at SS (run r28): inside the 350 ps
+    limit by 5.1 ps, and 4.9 ps over the 340 ps that the clock arrival plan
+    aims at so that a release keeps margin against routing. The latest path
+    runs through a zigzag of the builder's tree, a 339 to 348 um second-level
+    net whose route and coupling moved its wire delay by 5 ps between trials
+    (run r27). The macro taps load the upper nets, and a trunk rule of double
+    width and spacing made the figure worse (371.7 ps).
 
 ``clock-advance``
-    Nine of the 24 macros are clocked less than the plan's 30 ps ahead of
-    their driving registers at SS (3.7 to 79.5 ps at SS, 7.2 to 57.2 ps at
-    FF; run r26): the two estimate banks at 3.7 and 8.0 ps and seven capture
-    banks at 20.9 to 29.2 ps. None is clocked after its registers, and their
-    inputs keep hold cells (the SRAM class, 1,262 cells against 3,266 in
-    release 1.0). Hold is met at every macro input (worst +85.3 ps at SS,
-    +18.6 ps at FF).
+    Seven of the 24 macros are clocked less than the plan's 30 ps ahead of
+    their driving registers at SS and three more than 40 ps (14.3 to 48.7 ps
+    at SS, 14 in the window; run r28): the two capture_c3_b0 macros at 14.3
+    and 17.5 ps, whose latest reaching tap stands beside their pins in the
+    top row, five others 0.5 to 6.2 ps short, and three 3.3 to 8.7 ps over.
+    Every macro is ahead at FF (6.0 ps and up). The advance moves by up to
+    17 ps between the tree's estimate and the routes, and the ECO's trim by
+    pin buffer size takes back part of it.
 
-``macro-clock-slew``
-    The macro clock pins reach 148.4 ps of slew at SS, 128.3 ps at TT and
-    118.2 ps at FF, and 12 of the 24 are over 60 ps at TT (run r26, ``make
-    macro-clock-slew``), the figure that the sign-off command's clock check
-    holds at the register clock pins (worst 38.0 ps) and does not apply to
-    macro clock pins. They stay within the SRAM views' limit of 227 ps, which
-    the electrical check holds at every corner, but the views' tables are
-    flat in clock slew, so what a slow edge does to the macros is not
-    modelled. Each macro's BUFx4 tap buffer stands beside its tap, so on
-    those twelve it drives 40 to 111 um of wire. Release 1.0's layout had 23
-    of 24 over 60 ps (up to 106.3 ps). A strong tap buffer at every tap put
-    15 ps on clk_dsp's insertion (run r25); a repeater at each far pin
-    brought every pin under 60 ps but left two macros about 20 ps behind
-    their registers (run r26, trial t27). A tap search that counts the
-    repeater is not built in this release.
+``ir-drop-top-row``
+    The static drop on VSS rose to 1.84% (12.9 mV) from 1.72% in release 1.1,
+    while VDD fell to 2.28% from 2.31% (run r28, within the 3% limit). Both
+    are worst at the east end of a top-row segment beside capture_c3_b0_m1,
+    where a clk_dsp tree buffer, that macro's tap buffer, input buffers and
+    repair buffers crowd a row end that its rail feeds from the west. The
+    plan asks that the branch cells raise no rail; the tap beside the pins is
+    the latest that reaches those two macros, so the cells were not moved.
 
 Hand-off views
 ~~~~~~~~~~~~~~
-
 ``handoff-spef-corners``
     The SS and FF SPEF of the hand-off come from the kit's one set of
     extraction rules, so they differ only in 667 coupling values at the sixth
@@ -168,27 +158,79 @@ Thin margins
 
 These pass and stand in no list, but a chip integrator should know them.
 
-- Hold at FF in both modes is +8.9 ps on the readout handoff
-  (``u_readout/pair_tag[0]`` into ``capture_tag[0]``, run r26), the worst
-  hold path of the block. The capture registers lead their read bits by 9.5
-  to 63.0 ps at FF, with no cell between. The pair lies inside the block, so
-  no chip timing reaches it, but it is the first path that on-chip variation
-  beyond sign-off's 10 ps hold uncertainty would break.
-- The clk_dsp insertion is 9.1 ps inside its 350 ps limit (see
+- Hold at FF in both modes is +8.3 ps on the readout handoff
+  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, run r28; +8.9 ps in
+  release 1.1), the worst hold path of the block. The capture registers lead
+  their read bits by 8.5 to 62.6 ps at FF, with no cell between. The pair lies
+  inside the block, so no chip timing reaches it, but it is the first path
+  that on-chip variation beyond sign-off's 10 ps hold uncertainty would break.
+- The clk_dsp insertion is 5.1 ps inside its 350 ps limit (see
   ``clock-insertion-aim`` above).
-- Hold at the ``ds_in`` ports at FF is +24.8 ps in func and +22.9 ps in shift
-  (run r26; +5.2 and +2.1 ps in release 1.0). The port budget allows an input
-  0 ps after the mean clock arrival.
-- The IR drop's worst point, 2.31% of VDD and 1.72% of VSS, is one macro's
-  clock tap buffer in the top row (302.3, 255.2 um), up from 1.27% and 1.11%
-  in release 1.0.
+- Hold at FF into the macro inputs is +16.3 ps (release 1.1: +18.6 ps), and
+  two macros keep only 6.0 and 10.2 ps of clock advance at FF
+  (``capture_c1_b0_m0`` and ``m1``), whose branches run 268 to 270 um from an
+  upper tap.
+- The pin buffer input of ``capture_c1_b0_m1``, behind 268 um of branch, sees
+  213.1 ps of slew at TT and 204.8 ps at FF, the block's worst pin at those
+  corners, within the 320 ps limit.
+- Hold at the ``ds_in`` ports at FF is +29.4 ps in func and +25.9 ps in shift
+  (run r28). The port budget allows an input 0 ps after the mean clock
+  arrival.
 - The SRAM timing views are typical only, so every macro arc at SS and FF
   rests on them with a 10% derate (see the integration notes, SRAM views).
 - Power and IR drop rest on the workload run's activity averaged over the
   whole run and on the limits' power per macro, so they are estimates.
 
-What changed from release 1.0
+What changed from release 1.1
 -----------------------------
+
+SRAM clock branches
+    Each SRAM clock pin is driven by a pin buffer beside it, fed through a
+    small tap buffer beside the tree buffer whose input net it taps, or by
+    one buffer where the tap lies within 40 um. The taps are chosen with the
+    whole branch measured, from the lower half of the driving registers'
+    chains or from tree buffers near the pin, and the ECO resizes the buffer
+    at each pin toward 35 ps of advance on the extracted routes (``doc/plan.rst``,
+    macro clock plan; run r27). The macro clock pins fell from up to 128.3 to
+    47.6 ps of slew at TT, and the advance from 3.7 to 79.5 ps (3 of 24 in the
+    window) to 14.3 to 48.7 ps (14 of 24).
+
+Readout handoff at FF
+    The launch delay and the capture moves hold 15 ps of lead at FF beside
+    20 ps at SS, since the tag pairs lose most of their lead at FF. The worst
+    handoff hold at FF is +8.3 ps in sign-off (release 1.1: +8.9 ps) and
+    +11.3 ps in the own check (release 1.1: +10.1 ps); between trials it
+    scattered from +3.1 to +11.3 ps with the taps (run r27).
+
+Late leaves
+    The first round of leaf-buffer growth is kept unless it costs 2 ps at
+    placement. Taking it back over 0.9 ps had left routed insertion 9 ps
+    later (run r27).
+
+Own checks
+    ``make macro-clock-slew`` holds every macro clock pin to 60 ps at TT and
+    joins ``make own-checks``; it fails on release 1.1's layout (12 of 24
+    over). ``make macro-clock-table`` and ``make clock-path-levels`` give the
+    figures behind the plan's macro clock table and the insertion's causes.
+
+Review
+    The branches were reviewed once from the requirements and the plan alone
+    (``doc/design_review.rst``, DR-37 to DR-49).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit eeb6b1e. One ``make signoff`` from a clean checkout
+(run r26) gave SIGNOFF PASS (27 passed; lock not applicable in the clone) and
+all twelve own checks of the time passed; the release run on that build gave
+SIGNOFF PASS with 29 passed. Its figures: setup +39.2 ps at SS, hold +8.9 ps
+at FF in both modes (the readout handoff), clk_dsp insertion 340.9 ps,
+crossing arrivals at most 64.3 ps at SS and 63.0 ps at FF, IR drop 2.31% on
+VDD and 1.72% on VSS, power 152.6 mW, hold cells 5,345 (SRAM class 1,262).
+Its open layout rows were the 340 ps insertion aim (340.9 ps), the macro
+advance (nine macros under 30 ps, down to 3.7 ps) and the macro clock slew
+(12 of 24 pins over 60 ps at TT, up to 128.3 ps), which release 1.2's own check
+``macro-clock-slew`` fails. What it changed from release 1.0:
 
 Clock tree
     Every bank clock gate is cloned per 32-register cluster under the
