@@ -39,8 +39,9 @@ committed in ``runs/signoff.csv``, gave::
     SIGNOFF PASS channelbill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.2 is signed off: the plan signs the block off when ``make
-signoff`` gives SIGNOFF PASS and the project's own checks all pass. The main figures: setup +28.8 ps at SS, hold +8.3 ps at FF in both modes (the
-readout handoff), clk_dsp insertion 344.9 ps at SS against 350 (clk_est 313.0
+signoff`` gives SIGNOFF PASS and the project's own checks all pass. The main
+figures: setup +28.8 ps at SS, hold +8.3 ps at FF in both modes (the readout
+handoff), clk_dsp insertion 344.9 ps at SS against 350 (clk_est 313.0
 and clk_ctl 342.2 against 420; skew 55.1, 44.0 and 26.8 ps within 80),
 crossing arrivals at most 62.2 ps at SS and 62.6 ps at FF, macro clock pins at
 most 47.6 ps of slew at TT, every macro ahead of its registers (14.3 to 48.7 ps
@@ -65,8 +66,9 @@ Layout
     The clk_dsp insertion is 344.9 ps at SS (run r28): inside the 350 ps
     limit by 5.1 ps, and 4.9 ps over the 340 ps that the clock arrival plan
     aims at so that a release keeps margin against routing. The latest path
-    runs through a zigzag of the builder's tree, a 339 to 348 um second-level
-    net whose route and coupling moved its wire delay by 5 ps between trials
+    runs through a zigzag of the builder's tree, an upper net
+    (``clknet_2_0_0_clk_dsp``) of 339 to 348 um whose route and coupling moved
+    its wire delay by 5 ps between trials
     (run r27). The macro taps load the upper nets, and a trunk rule of double
     width and spacing made the figure worse (371.7 ps).
 
