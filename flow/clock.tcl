@@ -9,8 +9,9 @@ set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
 # A name may hold bus brackets, which a pattern takes as a character class, so the name
-# is tried as it is and then with its brackets escaped.
-proc pin_arrival {pin} {
+# is tried as it is and then with its brackets escaped. With both corners loaded,
+# arrival_min_rise gives the fast corner's early arrival.
+proc pin_arrival {pin {property arrival_max_rise}} {
     set pins [get_pins -quiet $pin]
     if {[llength $pins] != 1} {
         set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
@@ -18,9 +19,9 @@ proc pin_arrival {pin} {
     if {[llength $pins] != 1} {
         error "no single pin $pin"
     }
-    set arrival [get_property $pins arrival_max_rise]
+    set arrival [get_property $pins $property]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-        error "no clock arrival at $pin"
+        error "no clock arrival ($property) at $pin"
     }
     return $arrival
 }
@@ -363,32 +364,6 @@ puts [format "scan chains: %d flops restitched by leaf, %.1f%% of shift paths wi
 # the long wire never carries the pin's 25 fF. A BUFx4 tap buffer driving the pin over up
 # to 111 um left 12 pins over 60 ps at TT (run r26), and strong tap buffers loaded the
 # tree (run r25, trial t10).
-proc driving_registers {inst} {
-    set registers {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set driver_inst [$driver getInst]
-            set master [$driver_inst getMaster]
-            if {[is_register $master]} {
-                dict set registers $driver_inst 1
-                break
-            }
-            if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
-                break
-            }
-            set net [[$driver_inst findITerm A] getNet]
-        }
-    }
-    dict keys $registers
-}
 
 # Buffer and leaf gate inputs above a register up to the first cell that is neither,
 # latest first, each as {net arrival x y}. A leaf gate is passed through, since the tree
@@ -929,22 +904,6 @@ foreach pin [get_pins -hierarchical $capture_pattern] {
     lappend captures [list $register $partner]
 }
 
-# The early arrival at a pin, which with both corners loaded is the fast corner's.
-proc pin_arrival_fast {pin} {
-    set pins [get_pins -quiet $pin]
-    if {[llength $pins] != 1} {
-        set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    }
-    if {[llength $pins] != 1} {
-        error "no single pin $pin"
-    }
-    set value [get_property $pins arrival_min_rise]
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-        error "no early clock arrival at $pin"
-    }
-    return $value
-}
-
 # The lowest and highest lead at SS, the lowest at FF, and the worst margin over the two
 # aims.
 proc pair_leads {pairs} {
@@ -954,7 +913,7 @@ proc pair_leads {pairs} {
     foreach pair $pairs {
         lassign $pair capture read
         set lead [expr {[pin_arrival [clock_pin_of $read]] - [pin_arrival [clock_pin_of $capture]]}]
-        set fast_lead [expr {[pin_arrival_fast [clock_pin_of $read]] - [pin_arrival_fast [clock_pin_of $capture]]}]
+        set fast_lead [expr {[pin_arrival [clock_pin_of $read] arrival_min_rise] - [pin_arrival [clock_pin_of $capture] arrival_min_rise]}]
         set low [expr {min($low, $lead)}]
         set high [expr {max($high, $lead)}]
         set fast_low [expr {min($fast_low, $fast_lead)}]
@@ -1042,7 +1001,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [centre_of [[$net getFirstOutput] getInst]] x y
-    dict set est_leaves $net [list [pin_arrival [clock_pin_of $inst]] $x $y [pin_arrival_fast [clock_pin_of $inst]]]
+    dict set est_leaves $net [list [pin_arrival [clock_pin_of $inst]] $x $y [pin_arrival [clock_pin_of $inst] arrival_min_rise]]
 }
 puts "readout capture: [dict size $est_leaves] clk_est leaf nets"
 
@@ -1050,9 +1009,9 @@ set moved 0
 foreach entry $captures {
     lassign $entry capture read
     set read_arrival [pin_arrival [clock_pin_of $read]]
-    set read_fast [pin_arrival_fast [clock_pin_of $read]]
+    set read_fast [pin_arrival [clock_pin_of $read] arrival_min_rise]
     set lead [expr {$read_arrival - [pin_arrival [clock_pin_of $capture]]}]
-    set fast_lead [expr {$read_fast - [pin_arrival_fast [clock_pin_of $capture]]}]
+    set fast_lead [expr {$read_fast - [pin_arrival [clock_pin_of $capture] arrival_min_rise]}]
     if {$lead >= $handoff_lead && $fast_lead >= $handoff_lead_fast} {
         continue
     }

@@ -61,36 +61,10 @@ puts "eco: $stronger handoff read registers take the strongest drive"
 # BUFx6f and up are tried, and none that takes the pin over 65 ps at SS: a BUFx4 chosen
 # on the old routes came out at 94 ps at TT once its cell was placed and routed again
 # (run r27, trial t44). The tap buffer of a short branch keeps small input pins.
-proc macro_registers {macro} {
-    set registers {}
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match *DFF* $master] || [string match SDF* $master]} {
-                dict set registers [string map {\\/ /} [$inst getName]]/CLK 1
-                break
-            }
-            if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-                break
-            }
-            set net [[$inst findITerm A] getNet]
-        }
-    }
-    dict keys $registers
-}
-
 proc macro_advance {macro registers} {
     set earliest 1e9
-    foreach pin $registers {
+    foreach register $registers {
+        set pin [string map {\\/ /} [$register getName]]/CLK
         set earliest [expr {min($earliest, [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise])}]
     }
     expr {$earliest - [get_property [get_pins [string map {\\/ /} [$macro getName]]/clk] arrival_max_rise]}
@@ -117,7 +91,7 @@ foreach macro [expr {$mode eq "func" && !$hold_only ? [$block getInsts] : {}}] {
     if {![llength $sizes]} {
         error "eco: macro [$macro getName] has no branch buffer at its clock pin"
     }
-    set registers [macro_registers $macro]
+    set registers [driving_registers $macro]
     set original [[$driver getMaster] getName]
     set best {}
     foreach cell [lsort -unique [concat $original $sizes]] {

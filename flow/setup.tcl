@@ -113,3 +113,32 @@ proc join_net {term net} {
         $touched setDoNotTouch 1
     }
 }
+
+# MACRO DRIVERS
+# The registers that drive a macro's inputs, through buffers and inverters alone.
+proc driving_registers {macro} {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $master]} {
+                dict set registers $inst 1
+                break
+            }
+            if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                break
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+    }
+    dict keys $registers
+}

@@ -42,22 +42,9 @@ foreach inst [$block getInsts] {
         }
         set pin [get_pins $name/[[$iterm getMTerm] getName]]
         set worst_hold [expr {min($worst_hold, [hold_slack $pin])}]
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set driver_inst [$driver getInst]
-            if {[is_register [$driver_inst getMaster]]} {
-                set earliest [expr {min($earliest, [arrival [get_pins [plain_name [$driver_inst getName]]/CLK]])}]
-                break
-            }
-            if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver_inst getMaster] getName]]} {
-                break
-            }
-            set net [[$driver_inst findITerm A] getNet]
-        }
+    }
+    foreach register [driving_registers $inst] {
+        set earliest [expr {min($earliest, [arrival [get_pins [plain_name [$register getName]]/CLK]])}]
     }
     if {$earliest > 1e8} {
         error "no register drives macro $name"

@@ -35,26 +35,8 @@ foreach inst [$block getInsts] {
 
     # earliest driving register
     set earliest 1e9
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set driver_inst [$driver getInst]
-            if {[is_register [$driver_inst getMaster]]} {
-                set earliest [expr {min($earliest, [pin_value [plain_name [$driver_inst getName]]/CLK arrival_max_rise])}]
-                break
-            }
-            if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver_inst getMaster] getName]]} {
-                break
-            }
-            set net [[$driver_inst findITerm A] getNet]
-        }
+    foreach register [driving_registers $inst] {
+        set earliest [expr {min($earliest, [pin_value [plain_name [$register getName]]/CLK arrival_max_rise])}]
     }
     if {$earliest > 1e8} {
         error "no register drives macro $name"
