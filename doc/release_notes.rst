@@ -5,7 +5,9 @@ What the release holds
 ----------------------
 
 Release 1.2 is commit 1c63d7c of the repository, whose later commits change
-documents, run records and the open list: the specification
+documents, run records, the open list and the flow's code without its result
+(commit 413b3c8: rebuilt from synthesis, its clock-tree, ECO and final DEFs
+were byte-identical to run r28's): the specification
 (``doc/plan.rst``, ``doc/interface.rst``), the bit-exact model and its cases,
 the RTL of ``channelbill`` with its 24 SRAM macros, the self-checking
 testbench, the constraints of the ``func`` and ``shift`` modes, and the flow
