@@ -360,6 +360,10 @@ Parity makes the exclusive OR of all 64 header bits zero.
      - read status of ``channel``
      - none
      - 3 words (see Status)
+   * - 8
+     - read identification (from release 1.3)
+     - none
+     - 1 word (see Identification)
 
 A response to a rejected request carries no data words. Its status code says
 why.
@@ -382,7 +386,7 @@ why.
        allowed for the opcode
    * - 3
      - ``BAD_OPCODE``
-     - opcode 0 or 8 to 15
+     - opcode 0 or 9 to 15 (0 or 8 to 15 up to release 1.2)
    * - 4
      - ``BAD_VALUE``
      - an address, count, seed or register value out of range
@@ -398,6 +402,37 @@ why.
 
 Checks are made in the order of the table, so a packet with a bad header is
 reported as ``BAD_HEADER`` whatever its length.
+
+Identification
+--------------
+
+Opcode 8 lets software tell this block and its revision apart before it loads
+the twiddle table. Its response carries one data word, which is fixed for each
+release.
+
+.. list-table:: Identification word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Release 1.3
+   * - 15:0
+     - block code
+     - ``0xCB04``
+   * - 23:16
+     - major revision
+     - 1
+   * - 31:24
+     - minor revision
+     - 3
+   * - 63:32
+     - reserved
+     - 0
+
+The identification word of release 1.3 is therefore ``0x0000_0000_0301_CB04``.
+Opcode 8 is answered like any other request: it takes its turn in the request
+order, and the packet framing rules and the rules for a reset of clk_ctl alone
+apply to it as written below. Releases up to 1.2 answer it ``BAD_OPCODE``.
 
 Configuration registers
 -----------------------
@@ -596,8 +631,8 @@ Further rules
 - ``fe_start`` is read only on a beat with ``fe_valid`` high. An ``fe_start``
   on or before beat CP + 4095 of an open symbol cuts that symbol short. An
   ``fe_start`` on a disabled channel still uses up a symbol number.
-- The address field is ignored by opcodes 3 to 7, and the channel field by
-  opcodes 2 and 4 to 6. A response echoes the fields as they were received.
+- The address field is ignored by opcodes 3 to 8, and the channel field by
+  opcodes 2, 4 to 6 and 8. A response echoes the fields as they were received.
 - An unknown opcode with a word count that matches its ``length`` gets
   ``BAD_OPCODE``, whatever the length.
 - A timing-offset read always answers ``OK``. Whether the offset is valid is bit
