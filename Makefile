@@ -167,6 +167,7 @@ CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco1.mk
 
 # FULL SIGN-OFF
 # Every stage from synthesis to the GDS, then the sign-off command, which writes its figures
