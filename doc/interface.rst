@@ -407,15 +407,15 @@ Identification
 --------------
 
 Opcode 8 lets software tell this block and its revision apart before it loads
-the twiddle table. Its response carries one data word, which is fixed for each
-release.
+the twiddle table. Its response carries one data word. The block code is the
+same in every release, and the revision fields give the release.
 
-.. list-table:: Identification word
+.. list-table:: Identification word, release 1.3
    :header-rows: 1
 
    * - Bits
      - Field
-     - Release 1.3
+     - Value
    * - 15:0
      - block code
      - ``0xCB04``
@@ -429,10 +429,9 @@ release.
      - reserved
      - 0
 
-The identification word of release 1.3 is therefore ``0x0000_0000_0301_CB04``.
-Opcode 8 is answered like any other request: it takes its turn in the request
-order, and the packet framing rules and the rules for a reset of clk_ctl alone
-apply to it as written below. Releases up to 1.2 answer it ``BAD_OPCODE``.
+Opcode 8 is answered like any other request. It takes its turn in the request
+order, and the rules on packet framing and on a reset of clk_ctl alone apply to
+it as to every request.
 
 Configuration registers
 -----------------------
