@@ -55,7 +55,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
 .PHONY: function model-check all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
-    picture picture-final clean cts groute route eco final gds signoff FORCE
+    picture picture-final clean cts groute route eco final gds signoff signoff-base FORCE
 
 all: timing congestion check-floorplan equivalence picture
 
@@ -166,17 +166,32 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
+
+# The hand-off views are release 1.3's, from the ECO's final database. Release 1.2's come
+# from make handoff FINAL_DIR=build/flow/final HANDOFF=build/handoff_1.2.
+FINAL_DIR ?= build/eco1/final
 include scripts/handoff.mk
 include eco/eco1.mk
 
 # FULL SIGN-OFF
-# Every stage from synthesis to the GDS, then the sign-off command, which writes its figures
-# to runs/signoff.csv for the record check, and the own checks. Both
-# run to the end, so that a miss in one does not hide the other. Four jobs keep the run
-# within the memory of the machine.
+# Release 1.3 is release 1.2's database with ECO 1. Every base stage from synthesis to the
+# GDS, then the ECO, then the sign-off command on the ECO's configuration, which writes its
+# figures to runs/signoff.csv for the record check, and the own checks on the ECO's
+# layout. Both run to the end, so that a miss in one does not hide the other. Four jobs
+# keep the run within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: $(FINAL_GDS) $(BUILD)/final/$(TOP).png
+signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO1)/final/$(TOP).png
+	@sha256sum $(BUILD)/final/$(TOP).def
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j 4 --record --out $(ECO1)/signoff > $(ECO1)/signoff.log 2>&1 || status=1; \
+	tail -40 $(ECO1)/signoff.log; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
+# Release 1.2 as it was signed off: the base configuration and the own checks on the
+# base's final database.
+signoff-base: $(FINAL_GDS) $(BUILD)/final/$(TOP).png
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
@@ -262,7 +277,7 @@ function:
 model-check:
 	python3 model/test_model.py
 
-ci: function model-check ci-flow early
+ci: function model-check eco1-function ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)

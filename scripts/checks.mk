@@ -15,6 +15,8 @@ SCAN_DB ?= $(BUILD)/cts/$(TOP).odb
 SCAN_CHAINS ?= $(dir $(SCAN_DB))scan_chains.txt
 START_DEF ?= $(BUILD)/floorplan/$(TOP).def
 SPEF_FILE ?=
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 export SPEF_FILE
 
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
@@ -77,7 +79,7 @@ scan-enable: $(CHECK_DB)
 reset-xcheck:
 	@rm -rf $(CHECKS)/reset_xcheck && mkdir -p $(CHECKS)/reset_xcheck
 	tclsh scripts/cell_models.tcl $(CELL_MODELS) $(CHECKS)/reset_xcheck/cells.v
-	@printf '%s\n' $(CHECKS)/reset_xcheck/cells.v $(MACRO_MODELS) $(RTL_FILES) \
+	@printf '%s\n' $(CHECKS)/reset_xcheck/cells.v $(MACRO_MODELS) $(CHECK_RTL_FILES) \
 	    scripts/reset_xcheck_tb.sv > $(CHECKS)/reset_xcheck/files.f
 	$(call SIMULATE,reset_xcheck_tb,$(CHECKS)/reset_xcheck/files.f,-G PREEQ_LANES=$(PREEQ_LANES)) \
 	    > $(CHECKS)/reset_xcheck/reset.log 2>&1 || { grep -E "FAIL|rror" $(CHECKS)/reset_xcheck/reset.log; exit 1; }
@@ -208,10 +210,10 @@ scan-chains: $(CHECKS)/check_floorplan.rpt
 # verdict, and a report without its verdict line fails.
 HANDOFF_DB ?= $(FINAL_DB)
 
-handoff-paths: $(SYNTH_NETLIST) $(HANDOFF_DB)
+handoff-paths: $(CHECK_SYNTH_NETLIST) $(HANDOFF_DB)
 	@rm -rf $(CHECKS)/handoff_paths && mkdir -p $(CHECKS)/handoff_paths
 	@status=0; \
-	NETLIST=$(SYNTH_NETLIST) INPUT_DB= REPORT=$(CHECKS)/handoff_paths/synth.rpt \
+	NETLIST=$(CHECK_SYNTH_NETLIST) INPUT_DB= REPORT=$(CHECKS)/handoff_paths/synth.rpt \
 	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/synth.log) > /dev/null || status=1; \
 	INPUT_DB=$(HANDOFF_DB) REPORT=$(CHECKS)/handoff_paths/final.rpt \
 	    $(call ROUTE,scripts/handoff_paths.tcl,$(CHECKS)/handoff_paths/final.log) > /dev/null || status=1; \

@@ -3,7 +3,7 @@
 # starts a layout stage: a missing final file stops the build with a message.
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-FINAL_DIR := $(BUILD)/final
+FINAL_DIR ?= $(BUILD)/final
 FINAL_VIEWS := $(addprefix $(FINAL_DIR)/$(TOP).,odb def spef gds)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
