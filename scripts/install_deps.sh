@@ -7,6 +7,7 @@ command -v make >/dev/null || needed+=(make)
 command -v python3 >/dev/null || needed+=(python3)
 command -v sha256sum >/dev/null || needed+=(coreutils)
 command -v git >/dev/null || needed+=(git)
+command -v patch >/dev/null || needed+=(patch)
 if [ ${#needed[@]} -gt 0 ]; then
     apt-get update
     apt-get install -y "${needed[@]}"
