@@ -25,28 +25,42 @@ proc touch {net} {
     }
 }
 
-# The net that an old driver reaches in the layout: the first listed driver that
-# still stands there, by instance and pin, or an input port.
+# The net that an old driver reaches in the layout. Of the listed drivers with the same
+# values (a net and its buffered copies, say), the one nearest the changed registers is
+# taken, so that the patch does not reach across the block for a far copy.
 proc old_net {references} {
+    set best NULL
+    set best_distance 1e12
     foreach reference $references {
         if {[lindex $reference 0] eq "port"} {
             set bterm [$::block findBTerm [lindex $reference 1]]
-            if {$bterm ne "NULL"} {
-                return [$bterm getNet]
+            if {$bterm eq "NULL"} {
+                continue
             }
+            lassign [$bterm getFirstPinLocation] found x y
+            set net [$bterm getNet]
+        } else {
+            lassign $reference kind name pin
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set net [[$inst findITerm $pin] getNet]
+        }
+        if {$net eq "NULL"} {
             continue
         }
-        lassign $reference kind name pin
-        set inst [$::block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
+        set distance [expr {abs($x - [lindex $::patch_center 0]) + abs($y - [lindex $::patch_center 1])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
-    error "eco1: no driver of [lindex $references 0] stands in the layout"
+    if {$best eq "NULL"} {
+        error "eco1: no driver of [lindex $references 0] stands in the layout"
+    }
+    return $best
 }
 
 proc new_net {name} {
@@ -229,6 +243,16 @@ proc new_cells {} {
 if {$step eq "patch"} {
     source $::env(PATCH_TCL)
 
+    # the mean place of the changed registers
+    set sum_x 0
+    set sum_y 0
+    foreach end $eco_ends {
+        lassign [[$block findInst [lindex $end 0]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set patch_center [list [expr {$sum_x / [llength $eco_ends]}] [expr {$sum_y / [llength $eco_ends]}]]
+
     # NEW GATES
     foreach gate $eco_gates {
         lassign $gate name master_name pins
@@ -369,25 +393,48 @@ if {$step eq "patch"} {
     set added [new_cells]
     place_added
 }
-foreach inst [new_cells] {
-    foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
+proc route_touched {} {
+    global route_bottom_layer route_top_layer route_iterations
+    foreach inst [new_cells] {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
     }
+    global_route -start_incremental
+    dict for {name net} $::touched_nets {
+        if {[$::block findNet $name] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $::env(OUTPUT)_drc.rpt -droute_end_iter $route_iterations
+}
+
+route_touched
+
+# DESIGN RULES ON THE ROUTES
+# Repair on the placement's estimate left four pins of the patch's nets over the slew
+# limit once routed (run r29, trial t3), so the patch's nets are repaired once more on extracted
+# routes, and any cell that this adds is placed and routed in turn.
+if {$step eq "patch"} {
+    set before [llength [new_cells]]
+    extract_for_timing $::env(OUTPUT)_routed.spef
+    hold_start
+    repair_design
+    release_start
+    set added [new_cells]
+    if {[llength $added] > $before} {
+        place_added
+        route_touched
+    }
+    puts "eco1: [expr {[llength $added] - $before}] cells added by repair on the routes"
 }
 puts "eco1: [llength [new_cells]] cells added or resized in this step"
-global_route -start_incremental
-dict for {name net} $touched_nets {
-    if {[$block findNet $name] eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $::env(OUTPUT)_drc.rpt -droute_end_iter $route_iterations
 puts "eco1: [dict size $touched_nets] nets routed again"
 
 # ENDS FOR THE HOLD STEPS

@@ -454,8 +454,8 @@ def main():
                 value = new_value(top)
                 source = source_key(new, top) is not None
                 if source or telling(value):
-                    same = [n for n in by_value.get(value, []) if (top, n, False) not in rejected][:4]
-                    opposite = [n for n in by_value.get(value ^ mask, []) if (top, n, True) not in rejected][:4]
+                    same = [n for n in by_value.get(value, []) if (top, n, False) not in rejected][:8]
+                    opposite = [n for n in by_value.get(value ^ mask, []) if (top, n, True) not in rejected][:8]
                     if same:
                         cut_nets[top] = same
                         continue
@@ -494,9 +494,9 @@ def main():
 
     def token(net):
         if net in cut_nets:
-            return ["old", cut_nets[net][:4]]
+            return ["old", cut_nets[net][:8]]
         if net in inverted:
-            return ["inverted", net_names[net], inverted[net][:4]]
+            return ["inverted", net_names[net], inverted[net][:8]]
         return ["new", net_names[net]]
 
     def tcl_list(item):
