@@ -622,3 +622,153 @@ database is byte-identical to trial t46 of run r27.
      - Not modelled. The advance figures have no margin for it, and every
        macro keeps at least 6.0 ps of advance at FF.
      - none
+
+ECO 1 review
+------------
+
+ECO 1 (opcode 8, the identification read) was reviewed once from the
+requirements, the plan, the interface specification and the change alone: the
+interface text, the RTL patch and the way the ECO is made on release 1.2's
+routed database. No fault was found in the RTL or in the ECO's steps, and two
+in the interface text, which was then fixed. The outcomes give the figures of
+the ECO's layout (run r29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-51
+     - Opcode 8 sent malformed: length 1 with one data word, length 0
+       followed by two data words, bad parity, or bit 57 set with length 1.
+     - low
+     - None needed: ``header_bad`` is tested first, then ``length_allowed``
+       (now length 0 for opcode 8) and ``length_match``, then
+       ``opcode_known``. The answers are ``BAD_LENGTH``, ``BAD_LENGTH``,
+       ``BAD_HEADER`` and ``BAD_HEADER``, each with no data word, as the
+       status table orders them.
+     - ``packets``: each malformed opcode 8 (lengths 1 and 0xFFFF, words
+       before ``last``, bad parity, each reserved bit) against status, length
+       and ``last``
+   * - DR-52
+     - Opcode 8 queued just before and just after a coefficient read of
+       2,048 pairs.
+     - low
+     - None needed: the second request waits in the request buffer until
+       ``request_done`` of the last pair, and the stream never touches
+       ``word_select``. Opcode 8 goes from the header to ``STATE_WORDS``,
+       the read to ``STATE_COEF_ISSUE``, chosen by the held opcode.
+     - ``probe``: identification reads before and after a read of all
+       2,048 pairs, with ``pkt_out_ready`` low 30% of the time
+   * - DR-53
+     - Two single-word opcode 8 requests back to back, then a status read.
+     - low
+     - None needed: the identification push wraps ``word_select`` from 3 to
+       0, the next check loads 3 again, and the status read loads 0. Each
+       request starts only after the previous ``request_done``.
+     - ``packets``: six identification reads back to back among status,
+       bad-length and bad-opcode requests, all queued before the first answer
+   * - DR-54
+     - ``rst_ctl_n`` alone while opcode 8 is open: header taken without
+       ``last``, request queued but unanswered, header sent and data word
+       still in the queue or the output register.
+     - low
+     - None needed: the cases take the paths of opcode 6. The packet is
+       discarded through its ``last``, the queued request gets no response,
+       and a response whose header left at or before C3 is closed by the
+       abort word.
+     - ``reset_ctl``: an identification request open at the reset and a
+       response held at the reset, at one point each; the edge sweep uses
+       status reads and writes, so an identification request is not swept over
+       every edge (listed open)
+   * - DR-55
+     - Opcode 8 as the first request after ``rst_dsp_n``, ``rst_est_n``,
+       ``rst_ctl_n``, ``rst_fe_n`` and the full reset.
+     - low
+     - None needed: ``word_select`` resets to 0 and the check loads 3, and
+       opcode 8 reads no other domain. Ready stays low through the
+       ``rst_dsp_n`` and ``rst_est_n`` holdoff for every request, because
+       it cannot see the opcode, which is what the reset rules state.
+     - ``reset_ctl``, ``reset_dsp``, ``reset_est``, ``reset_fe``: an
+       identification read first after an added reset of each port;
+       ``divsync``: first after a full reset (listed open: not after the
+       power-up reset itself)
+   * - DR-56
+     - Opcode 8 with channel 3, address 0xFFFF and tag 0xA5.
+     - low
+     - None needed: the header is built from the parser's registered
+       fields, so it echoes them with length 1, status ``OK`` and parity
+       that makes the word's exclusive OR zero.
+     - ``packets``: channels 0 to 3 with addresses 0, 1, a random one and
+       0xFFFF, every response header compared
+   * - DR-57
+     - ``word_select`` in ``STATE_WORDS`` takes 0, 1 and 2 (status), 2
+       (offset) and now 3 (identification), so no value is unreachable
+       there.
+     - low
+     - None needed: ``push_last = word_select[1]`` is low at 0 and 1 and
+       high at 2 and 3, and the data mux has an arm for each. Only opcodes
+       6 to 8 enter ``STATE_WORDS`` and each loads ``word_select`` at the
+       check.
+     - the bench checks above; sign-off ``equiv``
+   * - DR-58
+     - The changed flops include some reached only through ``push_last``
+       at ``word_select`` 3: queue ``entry0``/``entry1`` bit 64, executor
+       ``state[2:0]`` and parser ``state``. A partial ECO would send the
+       word without ``pkt_out_last`` and stall the port.
+     - low
+     - None needed: the stated method compares the next-state function of
+       every flop. It finds these with ``entry*`` bits 40:0,
+       ``status[1:0]``, ``response_length[0]``, ``word_select`` and
+       ``frame_status[1:0]``.
+     - sign-off ``equiv`` of the ECO's layout against the patched netlist
+       (19,555 registers), ``frozen``
+   * - DR-59
+     - The rebuilt ``entry*`` cones also end the clk_dsp to clk_ctl status
+       paths (bits 33:0, one clk_dsp period at real edges) and the clk_est
+       offset paths. At SS clk_est arrives 269 to 313 ps, clk_ctl 315 to
+       342 ps, so the offset bits need hold delay at FF.
+     - low
+     - None needed: repair runs at SS and FF in both modes on new and
+       touched cells. That covers these endpoints and any offset hold
+       buffer swept with the old mux. No crossing pair is added.
+     - sign-off ``slack`` at SS and FF in both modes, ``crossings``
+   * - DR-60
+     - New gates for the queue flops land in the east band beside the
+       packet port's logic and the ``pkt_out_*`` pins.
+     - low
+     - None needed: the loads are existing queue flops, the output
+       register and pins stay put, and the touched nets are short and local.
+     - sign-off ``frozen``, ``drc``, ``lvs``, ``slack``; the marked layout
+       picture of run r29
+   * - DR-61
+     - A new register would need a scan chain, a clock leaf and crossing
+       pairs.
+     - low
+     - None needed: the patch adds no register, since ``IDENT_WORD`` is a
+       constant and ``word_select`` keeps two bits. No chain, leaf or tree
+       changes.
+     - sign-off ``frozen``, ``crossings``; ``make scan-shift`` and
+       ``make scan-chains`` on the ECO's layout
+   * - DR-62
+     - The interface gives the identification values twice, in the table
+       and as ``0x0000_0000_0301_CB04``. Its only value column is "Release
+       1.3", so it does not say whether block code 0xCB04 stays fixed in
+       later releases.
+     - low
+     - Fixed: the table alone gives the word, and says that the block code
+       is the same in every release.
+     - every bench run checks each identification word against the table
+   * - DR-63
+     - A release 1.2 block answers ``BAD_LENGTH`` to opcode 8 with length 0
+       and one data word (1 word, length 0). The Identification section
+       states without condition that it answers ``BAD_OPCODE``.
+     - low
+     - Fixed: release 1.2's answer stands once, in the ``BAD_OPCODE`` row,
+       and the section points to the framing and reset rules without "below".
+     - ``packets`` on release 1.2's RTL answers opcode 8 ``BAD_OPCODE``
+       and fails the patched testbench
