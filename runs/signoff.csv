@@ -15,3 +15,19 @@ channelbill,setup_slack_ns,0.028819
 channelbill,synth_cells,80039
 channelbill,timed_endpoints,112868
 channelbill,wire_length_um,1.66554e+06
+channelbill_eco1,bench_four_channel_cycles,38056
+channelbill_eco1,bench_transform_cycles,6218
+channelbill_eco1,bench_update_cycles,4132
+channelbill_eco1,cell_area_um2,16002.8
+channelbill_eco1,core_area_um2,90878.9
+channelbill_eco1,die_area_um2,90878.9
+channelbill_eco1,excepted_endpoints,41160
+channelbill_eco1,exceptions,17
+channelbill_eco1,hold_slack_ns,0.008165
+channelbill_eco1,max_delays_ns,10.9766
+channelbill_eco1,period_ns,0.976562
+channelbill_eco1,power_mw,152.936
+channelbill_eco1,setup_slack_ns,0.02879
+channelbill_eco1,synth_cells,80602
+channelbill_eco1,timed_endpoints,112868
+channelbill_eco1,wire_length_um,1.67181e+06
