@@ -631,7 +631,7 @@ requirements, the plan, the interface specification and the change alone: the
 interface text, the RTL patch and the way the ECO is made on release 1.2's
 routed database. No fault was found in the RTL or in the ECO's steps, and two
 in the interface text, which was then fixed. The outcomes give the figures of
-the ECO's layout (run r29).
+the ECO's layout (run r30).
 
 .. list-table::
    :header-rows: 1
@@ -735,16 +735,21 @@ the ECO's layout (run r29).
      - low
      - None needed: repair runs at SS and FF in both modes on new and
        touched cells. That covers these endpoints and any offset hold
-       buffer swept with the old mux. No crossing pair is added.
+       buffer swept with the old mux. No crossing pair is added. In run r30
+       the paths into the 96 rewired registers hold +28.4 ps at FF and
+       +167.2 ps of setup at SS, and no delay buffer was needed.
      - sign-off ``slack`` at SS and FF in both modes, ``crossings``
    * - DR-60
      - New gates for the queue flops land in the east band beside the
        packet port's logic and the ``pkt_out_*`` pins.
      - low
      - None needed: the loads are existing queue flops, the output
-       register and pins stay put, and the touched nets are short and local.
+       register and pins stay put. In run r30 the rows beside the queue were
+       full, so legalization placed new cells up to 27.7 um from their
+       targets, all in the channels of the east half beside the packet
+       port's registers and the ``pkt_out`` pins.
      - sign-off ``frozen``, ``drc``, ``lvs``, ``slack``; the marked layout
-       picture of run r29
+       picture of run r30
    * - DR-61
      - A new register would need a scan chain, a clock leaf and crossing
        pairs.

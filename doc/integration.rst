@@ -50,7 +50,7 @@ SRAMs). Jitter and skew of the chip's clocks at the ``clk_dsp`` and ``fe_clk``
 pins must stay within those uncertainties.
 
 The block's own trees add the insertion below, from the clock port to the
-mean of the registers on each clock's data ports (run r28, the sign-off's
+mean of the registers on each clock's data ports (run r30, the sign-off's
 figures from extracted parasitics, midway between the early and late
 arrival; the same mean that its port-skew check reads). The chip balances
 its logic around the block against these figures, which the timing models and
@@ -63,14 +63,14 @@ the hand-off SDC carry.
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - clk_dsp
-     - 293.4
-     - 196.1
+     - 293.5
+     - 196.2
    * - clk_est
-     - 272.8
-     - 180.3
+     - 273.0
+     - 180.4
    * - clk_ctl
-     - 302.0
-     - 196.6
+     - 302.3
+     - 196.7
    * - fe_clk
      - 148.9
      - 96.5
@@ -263,11 +263,11 @@ per macro, so they are estimates.
    * - Figure
      - Value
    * - power on the workload, typical corner
-     - 152.9 mW, of which the macros 123.9 mW (run r28)
+     - 152.9 mW, of which the macros 123.9 mW (run r30)
    * - static drop, VDD
-     - 2.28%, 15.9 mV (run r28)
+     - 2.28%, 16.0 mV (run r30)
    * - static drop, VSS
-     - 1.84%, 12.9 mV (run r28)
+     - 1.84%, 12.9 mV (run r30)
 
 Scan
 ----
@@ -277,7 +277,7 @@ Every register but the divider and reset-synchronizer registers is a scan flop
 ``scan_out[i]`` and lies within one clock domain. The chains are stitched by
 location after placement and restitched by clock leaf after the clock trees,
 each domain's flops cut into chains of equal share, so their lengths belong to
-the layout. Those of run r28 are:
+the layout. Those of run r30 are:
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +320,16 @@ The shift procedure is:
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-database that ``make signoff`` leaves in ``build/flow/final/``, and reads each
-one back. It does not run the layout, and it stops with a message when the
-final files are missing. The views are not kept in the repository.
+``make handoff`` writes every view of release 1.3 into ``build/handoff/`` from
+the ECO's final database that ``make signoff`` leaves in
+``build/eco1/final/``, and reads each one back. It does not run the layout,
+and it stops with a message when the final files are missing. The views are
+not kept in the repository. Release 1.3 has release 1.2's outline, pins, pin
+order, clock trees and placement; ECO 1 adds cells named ``eco1_cell_*`` and
+nets named ``eco1_net_*`` beside the packet port, so a chip built around release
+1.2 keeps its floorplan and pin plan with 1.3's views. Software tells
+the two apart by opcode 8 (interface, Identification), which release 1.2
+answers ``BAD_OPCODE``.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +472,7 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r28
+``crossing-arrivals``, and the report gives the figures behind it. In run r30
 the 2,228 pairs differed by at most 62.2 ps at SS and 62.6 ps at FF, the
 readout handoff's pairs, whose capture registers are clocked ahead of their
 read registers by design.

@@ -7,6 +7,9 @@ subcarriers, channel estimates, pre-equalization coefficients and timing
 offsets. It runs at 1.024 GHz in ASAP7 and holds 24 SRAM macros. The ports,
 packets and registers are specified in the interface document; this plan gives
 the arithmetic, the pipelines, the memories, the floorplan and the clocking.
+Release 1.3 adds the identification read (opcode 8) to the packet port as an
+ECO on release 1.2's routed database; its flow, cone count and goals are given
+in the ECO 1 document (``doc/eco1.rst``).
 
 Units and data flow
 -------------------

@@ -4,54 +4,57 @@ Channelbill-USP release notes
 What the release holds
 ----------------------
 
-Release 1.2 is commit 1c63d7c of the repository, whose later commits change
-documents, run records, the open list and the flow's code without its result
-(commit 413b3c8: rebuilt from synthesis, its clock-tree, ECO and final DEFs
-were byte-identical to run r28's): the specification
-(``doc/plan.rst``, ``doc/interface.rst``), the bit-exact model and its cases,
-the RTL of ``channelbill`` with its 24 SRAM macros, the self-checking
-testbench, the constraints of the ``func`` and ``shift`` modes, and the flow
-that builds the routed block from them. The RTL, the testbench and the
-constraints are those of releases 1.0 and 1.1; the flow's clock stage and ECO
-changed (see what changed below). The layout and the integration views are
-not stored in the repository. They are rebuilt from the commit by::
+Release 1.3 is release 1.2 with ECO 1, the identification read: opcode 8 on
+the packet port answers with one word that gives the block code and the
+revision (``doc/interface.rst``, Identification). The ECO was made on release
+1.2's routed database with the placement, clock trees and pins held
+(``doc/eco1.rst``). Release 1.3 is commit 561a493, whose later commits change
+documents, run records and the open list only. The repository keeps release
+1.2's RTL, testbench, constraints and layout scripts unchanged. ECO 1's RTL,
+testbench and model changes are patches in ``eco/`` that make applies to a
+copy, and the ECO itself is a script on release 1.2's final database. Both
+releases are rebuilt from the commit::
 
-    make signoff     # the block to GDS, the whole sign-off and the own checks
-    make handoff     # GDS, LEF, timing models, netlists, SPEF and SDC, each read back
+    make signoff        # release 1.2's database, ECO 1, sign-off of channelbill_eco1, own checks on its layout
+    make signoff-base   # release 1.2's sign-off as it was: channelbill and the own checks on its database
+    make handoff        # release 1.3's GDS, LEF, timing models, netlists, SPEF and SDC, each read back
 
 ``doc/integration.rst`` lists every view with its corner, mode and target.
 
 Sign-off verdict
 ----------------
 
-Commit 1c63d7c was rebuilt by one ``make signoff`` from a clean checkout
-with an empty build folder (run r28)::
+Commit 561a493 was rebuilt by one ``make signoff`` from a clean checkout with
+an empty build folder (run r30). Release 1.2's final DEF in that build is
+byte-identical to run r28's, so release 1.2's verdict stands for the ECO's
+start database. The sign-off command on the ECO's configuration gave::
 
-    SIGNOFF PASS channelbill: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS channelbill_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-(the lock check had nothing to compare in the clean clone's folder, which
-does not hold the specification's locked copy; it passed in the release run
-below), and every one of the project's own checks passed in the same run (scan
-shift, scan enable, four-state reset, clock tree, crossing arrivals, SLVT
-share, utilization, scan chains, handoff paths, divider start states, clock
-advance, macro clock slew, hold cells). ``signoff run signoff/channelbill.toml --release``
-on that build, from a checkout of the same commit with the figures it recorded
-committed in ``runs/signoff.csv``, gave::
+(the lock check had nothing to compare in the clean clone's folder, which does
+not hold the specification's locked copy; it passed in the release run below),
+and every one of the project's own checks passed on the ECO's layout.
+``signoff run signoff/channelbill_eco1.toml --release`` on that build, from a
+checkout with the figures it recorded committed in ``runs/signoff.csv``,
+gave::
 
-    SIGNOFF PASS channelbill: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    @RELEASE@
 
-Release 1.2 is signed off: the plan signs the block off when ``make
-signoff`` gives SIGNOFF PASS and the project's own checks all pass. The main
-figures: setup +28.8 ps at SS, hold +8.3 ps at FF in both modes (the readout
-handoff), clk_dsp insertion 344.9 ps at SS against 350 (clk_est 313.0
-and clk_ctl 342.2 against 420; skew 55.1, 44.0 and 26.8 ps within 80),
-crossing arrivals at most 62.2 ps at SS and 62.6 ps at FF, macro clock pins at
-most 47.6 ps of slew at TT, every macro ahead of its registers (14.3 to 48.7 ps
-at SS, 6.0 ps and up at FF), IR drop 2.28% on VDD and 1.84% on VSS, power
-152.9 mW on the workload run at TT, 0 DRC and routing violations, 12 of 12
-bench runs and 24 of 24 gate-level runs, hold cells 5,477 (the SRAM class
-1,175). ``make handoff`` and ``make crossing-report`` built and read back
-every view on that build (run r28; 2,228 crossing pairs, none over 80 ps).
+Release 1.3 is signed off. ECO 1 added 368 cells (351 of the patch, 17 of
+repair) and swept 312, resized and moved no start cell and routed 1,889 nets
+again, within the goals that its cone count of 351 cells sets (at most 702
+cells added and removed, none resized or moved, at most 2,106 nets). The
+frozen check passed on placement, clock trees, pins, pin order and outline,
+and the equivalence check proved the layout equal to the patched RTL's
+netlist. Every figure that release 1.2 closed reads as it did: setup +28.8 ps
+at SS, hold +8.2 ps at FF in both modes (the readout handoff, +8.3 ps in
+release 1.2), clk_dsp insertion 344.9 ps, crossing arrivals at most 62.2
+ps at SS and 62.6 ps at FF, macro clock slew at most 47.6 ps at TT, every macro ahead of its
+registers, IR drop 2.28% on VDD and 1.84% on VSS, power 152.9 mW, 0 DRC and routing violations, 12 of 12
+bench runs and 24 of 24 gate-level runs on the patched testbench. The new
+paths into the 96 rewired registers have +167.2 ps of setup at SS and +28.4 ps
+of hold at FF. ``make handoff`` and ``make crossing-report`` built and read
+back every view on that build (2,228 crossing pairs, none over 80 ps).
 
 Open items
 ----------
@@ -65,7 +68,7 @@ Layout
 ~~~~~~
 
 ``clock-insertion-aim``
-    The clk_dsp insertion is 344.9 ps at SS (run r28): inside the 350 ps
+    The clk_dsp insertion is 344.9 ps at SS (runs r28 and r30): inside the 350 ps
     limit by 5.1 ps, and 4.9 ps over the 340 ps that the clock arrival plan
     aims at so that a release keeps margin against routing. The latest path
     runs through a zigzag of the builder's tree, an upper net
@@ -76,17 +79,17 @@ Layout
 
 ``clock-advance``
     Seven of the 24 macros are clocked less than the plan's 30 ps ahead of
-    their driving registers at SS and three more than 40 ps (14.3 to 48.7 ps
-    at SS, 14 in the window; run r28): the two capture_c3_b0 macros at 14.3
+    their driving registers at SS and three more than 40 ps (14.3 to 49.3 ps
+    at SS, 14 in the window; run r30): the two capture_c3_b0 macros at 14.3
     and 17.5 ps, whose latest reaching tap stands beside their pins in the
-    top row, five others 0.5 to 6.2 ps short, and three 3.3 to 8.7 ps over.
-    Every macro is ahead at FF (6.0 ps and up). The advance moves by up to
+    top row, five others 0.4 to 6.2 ps short, and three 3.3 to 9.3 ps over.
+    Every macro is ahead at FF (6.1 ps and up). The advance moves by up to
     17 ps between the tree's estimate and the routes, and the ECO's trim by
     pin buffer size takes back part of it.
 
 ``ir-drop-top-row``
     The static drop on VSS rose to 1.84% (12.9 mV) from 1.72% in release 1.1,
-    while VDD fell to 2.28% from 2.31% (run r28, within the 3% limit). Both
+    while VDD fell to 2.28% from 2.31% (runs r28 and r30, within the 3% limit). Both
     are worst at the east end of a top-row segment beside capture_c3_b0_m1,
     where a clk_dsp tree buffer, that macro's tap buffer, input buffers and
     repair buffers crowd a row end that its rail feeds from the west. The
@@ -157,33 +160,96 @@ Testbench weaknesses
     counters equal in every cycle that sends a status word, so that mutant
     stays a survivor.
 
+``bench-ident-edge-sweep``
+    Release 1.3's testbench does not sweep an identification request or
+    response over every ``rst_ctl_n`` edge. The reset edge sweeps still use
+    status reads and writes, and an identification read follows each point
+    after its framing checks. An open identification request and a held
+    identification response meet the reset at one point each.
+
+``bench-ident-power-up``
+    No identification read is the first request after the power-up reset,
+    since every run first loads the twiddle table and the existing checks keep
+    their order. It is the first request after an added reset of each single
+    port and after the full reset at the end of ``divsync``.
+
 Thin margins
 ~~~~~~~~~~~~
 
 These pass and stand in no list, but a chip integrator should know them.
 
-- Hold at FF in both modes is +8.3 ps on the readout handoff
-  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, run r28; +8.9 ps in
-  release 1.1), the worst hold path of the block. The capture registers lead
-  their read bits by 8.5 to 62.6 ps at FF, with no cell between. The pair lies
+- Hold at FF in both modes is +8.2 ps on the readout handoff
+  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, run r30; +8.3 ps in
+  release 1.2), the worst hold path of the block. The capture registers lead
+  their read bits by 8.4 to 62.6 ps at FF, with no cell between. The pair lies
   inside the block, so no chip timing reaches it, but it is the first path
   that on-chip variation beyond sign-off's 10 ps hold uncertainty would break.
 - The clk_dsp insertion is 5.1 ps inside its 350 ps limit (see
   ``clock-insertion-aim`` above).
 - Hold at FF into the macro inputs is +16.3 ps (release 1.1: +18.6 ps), and
-  two macros keep only 6.0 and 10.2 ps of clock advance at FF
+  two macros keep only 6.1 and 10.2 ps of clock advance at FF
   (``capture_c1_b0_m0`` and ``m1``), whose branches run 268 to 270 um from an
   upper tap.
 - The pin buffer input of ``capture_c1_b0_m1``, behind 268 um of branch, sees
   213.1 ps of slew at TT and 204.8 ps at FF, the block's worst pin at those
   corners, within the 320 ps limit.
-- Hold at the ``ds_in`` ports at FF is +29.4 ps in func and +25.9 ps in shift
-  (run r28). The port budget allows an input 0 ps after the mean clock
+- Hold at the ``ds_in`` ports at FF is +30.5 ps in func and +27.2 ps in shift
+  (run r30). The port budget allows an input 0 ps after the mean clock
   arrival.
 - The SRAM timing views are typical only, so every macro arc at SS and FF
   rests on them with a 10% derate (see the integration notes, SRAM views).
 - Power and IR drop rest on the workload run's activity averaged over the
   whole run and on the limits' power per macro, so they are estimates.
+
+What changed from release 1.2
+-----------------------------
+
+ECO 1, identification read
+    Opcode 8 answers ``OK`` with one data word (block code 0xCB04, major
+    revision 1, minor revision 3), ignores and echoes the channel and address
+    fields, and allows length 0 only. ``BAD_OPCODE`` is now opcode 0 or 9 to
+    15. The RTL change touches the packet parser's length check and the
+    executor's check state and word select, and adds no register.
+
+How it was made
+    The patched RTL was synthesized with the base settings, and the 96
+    registers whose next state changed were found by simulating both netlists
+    and the layout's from the same random values, with SAT proofs of every
+    match. Their cones, cut wherever the layout already has a net with the
+    same function, gave a patch of 351 cells, which went into release 1.2's
+    final database with every start cell locked. The gates that only the old
+    cones used (312) were swept, repair sized and buffered only the new cells,
+    the touched nets were routed again incrementally, and hold at the rewired
+    ends was checked at FF in each mode (no buffer needed). Four trials led
+    there (run r29): matches taken by value alone were false where the
+    values are rare (setup -213 ps, six registers not equivalent), repair's
+    legalizer moved a start cell, and a cut taken from a far copy of a net
+    broke the slew limit.
+
+Testbench and model
+    The patched testbench keeps every existing check as it was, but for the
+    two whose outcome changed (opcode 8 leaves the ``BAD_OPCODE`` list, and
+    opcode 8 with length 2 is ``BAD_LENGTH``), and adds identification checks
+    to every run. The model gives the identification word and its request and
+    response.
+
+Review
+    The change was reviewed once from the requirements, the plan and the
+    change alone (``doc/design_review.rst``, DR-51 to DR-63). Two faults in
+    the interface text were fixed.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 1c63d7c, the start database of release 1.3. One ``make
+signoff`` from a clean checkout (run r28) gave SIGNOFF PASS (27 passed; lock
+not applicable in the clone) and all thirteen own checks passed; the release
+run on that build gave SIGNOFF PASS with 29 passed. Its figures: setup +28.8
+ps at SS, hold +8.3 ps at FF in both modes (the readout handoff), clk_dsp
+insertion 344.9 ps, crossing arrivals at most 62.2 ps at SS and 62.6 ps at
+FF, macro clock slew at most 47.6 ps at TT, IR drop 2.28% on VDD and 1.84% on
+VSS, power 152.9 mW, hold cells 5,477 (SRAM class 1,175). Run r30 rebuilt its
+final DEF byte for byte, and ``make signoff-base`` repeats its sign-off.
 
 What changed from release 1.1
 -----------------------------

@@ -53,3 +53,10 @@ r27_t38_macro_branches,final (trial; flow timing both corners),func,22.6,0.0,11.
 r27_t46_macro_branches_eco_trim,final (trial; flow timing both corners),func,22.2,0.0,11.3,,,,1c63d7c
 r28_release_1_2,sign-off,func,28.8,0.0,8.3,,0,15999,1c63d7c
 r28_release_1_2,sign-off,shift,4866.8,0.0,8.3,,0,15999,1c63d7c
+r29_t1_eco1_values_only,eco 1 patch (trial; router timing both corners),func,-213.0,-745.7,11.3,,,,trial
+r29_t1_eco1_rare_nets_unmatched,eco 1 (trial; partial sign-off: equiv fails 6 registers),func,28.3,0.0,8.3,,,,trial
+r29_t2_eco1_proved_matches,eco 1 (trial; router timing; partial sign-off: frozen fails 1 moved cell),func,22.0,0.0,11.4,,,,trial
+r29_t3_eco1_start_cells_locked,eco 1 (trial; router timing; partial sign-off: electrical 4 pins over slew),func,22.1,0.0,,,,,trial
+r29_t4_eco1_nearest_driver,eco 1 (trial; partial sign-off passes),func,28.8,0.0,8.2,,0,,f7ace0b
+r30_release_1_3,sign-off (ECO 1 on release 1.2),func,28.8,0.0,8.2,,0,16003,561a493
+r30_release_1_3,sign-off (ECO 1 on release 1.2),shift,4866.7,0.0,8.2,,0,16003,561a493
