@@ -340,9 +340,9 @@ if {$step eq "patch"} {
 
 if {$step eq "hold"} {
     # HOLD AT THE ECO'S ENDS
-    # Only this corner's Liberty is loaded, as sign-off times hold. Every end that the
-    # patch rewired, and each input of a cell that the patch added, takes delay buffers at
-    # its pin, a round at a time, until it holds the ECO's hold margin.
+    # Only this corner's Liberty is loaded, as sign-off times hold. Every register input
+    # that the patch rewired takes delay buffers at its pin, a round at a time, until it
+    # holds the ECO's hold margin.
     set ends {}
     foreach line [split [read [open $::env(ENDS_FILE)]] \n] {
         if {$line ne ""} {
@@ -438,7 +438,7 @@ puts "eco1: [llength [new_cells]] cells added or resized in this step"
 puts "eco1: [dict size $touched_nets] nets routed again"
 
 # ENDS FOR THE HOLD STEPS
-# The rewired register inputs and the inputs of every added cell.
+# The register inputs that the patch rewired.
 if {$step eq "patch"} {
     set ends_file [open $::env(OUTPUT)_ends.txt w]
     foreach end $eco_ends {
