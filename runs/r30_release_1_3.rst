@@ -98,7 +98,8 @@ outline and the netlist's ports). Legalization moved 225 of the new cells more
 than 12 rows from their targets, at most 27.7 um, since the rows around the
 packet port are full. They lie in the channels of the east half, beside the
 packet port's registers and the ``pkt_out`` pins (the orange cells of
-``runs/r30_layout.png``).
+``runs/r30_layout.png`` are the 351 cells of the patch; repair's 17 buffers
+keep the router's names and are not marked).
 
 Release 1.3 against release 1.2
 -------------------------------
