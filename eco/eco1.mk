@@ -111,9 +111,8 @@ $(ECO1)/final/$(TOP).png: $(ECO1_DB) flow/layout_picture.py
 	@tail -1 $(ECO1)/final/picture.log
 
 # FUNCTION CHECKS OF THE PATCHED COPY
-# The lock, the design description and the patched testbench on the patched RTL, and the
-# patched model's self-checks. Coverage and mutants of the copy run in make signoff, which
-# CI does not run, to keep CI near its 20 minutes.
+# The lock, the design description, the patched testbench with its coverage and mutants
+# on the patched RTL, and the patched model's self-checks.
 eco1-function: $(ECO1)/design.json
 	python3 $(ECO1_SRC)/model/test_model.py
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j 8 --only lock,design,bench --out $(ECO1)/function
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out $(ECO1)/function
