@@ -223,6 +223,5 @@ Not checked, and weaknesses
   another seed (2, not the sign-off's), a stuck case match of the parser's
   opcode check survived the patched testbench; it was not analysed further,
   and that draw also leaves 25 of 30 caught on release 1.2's testbench.
-- CI runs the patched copy's lock, design and bench checks and the patched
-  model's self-checks, but not its coverage or mutants, which would take CI
-  past 20 minutes; ``make signoff`` runs them.
+- CI runs the patched copy's lock, design, bench, coverage and mutant checks
+  and the patched model's self-checks.
