@@ -39,7 +39,7 @@ and every one of the project's own checks passed on the ECO's layout.
 checkout with the figures it recorded committed in ``runs/signoff.csv``,
 gave::
 
-    @RELEASE@
+    SIGNOFF PASS channelbill_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.3 is signed off. ECO 1 added 368 cells (351 of the patch, 17 of
 repair) and swept 312, resized and moved no start cell and routed 1,889 nets

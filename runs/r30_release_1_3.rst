@@ -45,9 +45,15 @@ the same run::
 
 ``signoff run signoff/channelbill_eco1.toml --release`` then ran on the same
 build from a fresh clone of commit 2dfceda, which holds this run's
-recorded figures in runs/signoff.csv, beside the specification's locked copy::
+recorded figures in runs/signoff.csv, beside the specification's locked copy,
+in 79 minutes::
 
-    @RELEASE@
+    SIGNOFF PASS channelbill_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the lock check 2 of 2, the frozen check 6 of 6, the goals 11 of 11 and the
+record check 18 of 18. ``make handoff`` and ``make crossing-report`` then built
+and read back every view on the same build: 2,228 crossing pairs, none over 80
+ps (62.2 ps at SS, 62.6 ps at FF).
 
 Cones and patch
 ---------------
