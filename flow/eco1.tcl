@@ -128,6 +128,10 @@ proc connect_pin {inst pin net} {
 # outputs, new cells included once they have a place, and is then legalized with every
 # other cell locked. Only new cells move.
 proc place_added {} {
+    set is_added {}
+    foreach inst $::added {
+        dict set is_added $inst 1
+    }
     set placed {}
     for {set round 0} {$round < 4} {incr round} {
         foreach inst $::added {
@@ -144,7 +148,7 @@ proc place_added {} {
                     if {$neighbour eq $inst || [$iterm isInputSignal] != [$other isOutputSignal]} {
                         continue
                     }
-                    if {[lsearch -exact $::added $neighbour] >= 0 && ![dict exists $placed $neighbour]} {
+                    if {[dict exists $is_added $neighbour] && ![dict exists $placed $neighbour]} {
                         continue
                     }
                     lassign [$neighbour getLocation] x y
@@ -177,7 +181,7 @@ proc place_added {} {
     set locked {}
     foreach inst [$::block getInsts] {
         set status [$inst getPlacementStatus]
-        if {[lsearch -exact $::added $inst] < 0 && $status ni {LOCKED FIXED COVER}} {
+        if {![dict exists $is_added $inst] && $status ni {LOCKED FIXED COVER}} {
             $inst setPlacementStatus LOCKED
             lappend locked [list $inst $status]
         }
@@ -343,12 +347,9 @@ if {$step eq "hold"} {
     # Only this corner's Liberty is loaded, as sign-off times hold. Every register input
     # that the patch rewired takes delay buffers at its pin, a round at a time, until it
     # holds the ECO's hold margin.
-    set ends {}
-    foreach line [split [read [open $::env(ENDS_FILE)]] \n] {
-        if {$line ne ""} {
-            lappend ends $line
-        }
-    }
+    set ends_file [open $::env(ENDS_FILE)]
+    set ends [split [string trim [read $ends_file]] \n]
+    close $ends_file
     set padded 0
     for {set round 0} {$round < 4} {incr round} {
         set short 0

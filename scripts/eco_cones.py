@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Finds the logic that a functional ECO must add to a netlist.
+"""Finds the logic that a functional ECO must add to a routed layout.
 
-Both synthesized netlists are simulated from the same random values on every register
-output, macro output, clock gate output and input port. A register of the new netlist
-whose data input differs from that of its namesake in the old one has a changed cone.
-Its cone is walked back from the data pin, and the walk stops at every net whose values
-equal those of a net in the old netlist (or their complement, through one inverter).
-Only the gates above those cuts are new. The equivalence check of the patched layout
-against the new netlist proves what the simulation only suggests.
+The base's synthesized netlist, the layout's netlist and the new netlist are simulated
+from the same random values on every register, macro and clock gate output and every
+input port. A register input of the new netlist whose values differ from its namesake's
+has a changed cone, and the other inputs of its unit are proved unchanged by SAT. Each
+changed cone is walked back from the register's pin and cut at every net whose values
+equal those of a layout net (or their complement, through one inverter), each such
+match proved by SAT. Only the gates above the cuts are new.
 
 Writes a Tcl file for the layout ECO and a report with the counts.
 """
@@ -70,7 +70,6 @@ def read_liberty(paths):
 def compile_function(expression):
     text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     text = re.sub(r"\b1\b", "MASK", text)
-    text = re.sub(r"\b0\b", "0", text)
     names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)) - {"MASK"})
     return names, compile(text, expression, "eval")
 
@@ -128,7 +127,6 @@ class Design:
         self.instances, self.ports = read_netlist(path)
         self.cells = cells
         self.driver = {}
-        self.loads = {}
         for name, inst in self.instances.items():
             cell = cells.get(inst["cell"])
             for pin, net in inst["pins"].items():
@@ -138,8 +136,6 @@ class Design:
                     direction = cell["pins"].get(pin, ("input", None))[0]
                 if direction == "output":
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
 
     def is_cut(self, name):
         cell = self.cells.get(self.instances[name]["cell"])
@@ -202,7 +198,7 @@ def simulate(design, sources):
             stack.pop()
         return values[net]
 
-    return values, value
+    return value
 
 
 # PROOF
@@ -326,11 +322,9 @@ def changed_ends(old, old_value, new, new_value, ports=True):
                 sys.exit(f"eco_cones.py: {name}/{pin} has no pin in the old netlist")
             if new_value(net) != old_value(old_net):
                 changed.append((name, pin, net))
-    for name in old.instances:
-        if old.is_cut(name) and old.cells.get(old.instances[name]["cell"]) is not None \
-                and name not in new.instances and not name.startswith(("clkbuf", "clkload")):
-            if re.match(r"(DFF|SDF|fakeram)", old.instances[name]["cell"]):
-                sys.exit(f"eco_cones.py: register {name} is gone from the new netlist")
+    for name, inst in old.instances.items():
+        if re.match(r"(DFF|SDF|fakeram)", inst["cell"]) and name not in new.instances:
+            sys.exit(f"eco_cones.py: register {name} is gone from the new netlist")
     for port, direction in new.ports.items() if ports else []:
         if direction == "output" and new_value(port) != old_value(port):
             sys.exit(f"eco_cones.py: output {port} changed, which this script does not patch")
@@ -385,9 +379,9 @@ def main():
             drawn[key] = word
         return drawn[key]
 
-    _, synthesized_value = simulate(synthesized, sources)
-    _, layout_value = simulate(layout, sources)
-    _, new_value = simulate(new, sources)
+    synthesized_value = simulate(synthesized, sources)
+    layout_value = simulate(layout, sources)
+    new_value = simulate(new, sources)
     mask = (1 << WIDTH) - 1
 
     # CHANGED ENDS
@@ -494,9 +488,9 @@ def main():
 
     def token(net):
         if net in cut_nets:
-            return ["old", cut_nets[net][:8]]
+            return ["old", cut_nets[net]]
         if net in inverted:
-            return ["inverted", net_names[net], inverted[net][:8]]
+            return ["inverted", net_names[net], inverted[net]]
         return ["new", net_names[net]]
 
     def tcl_list(item):
@@ -518,19 +512,21 @@ def main():
             handle.write("    " + tcl_list([name, pin, token(net)]) + "\n")
         handle.write("}\n")
 
+    counts = [
+        f"registers with a changed next state  {len(registers)}",
+        f"changed register inputs               {len(changed)}",
+        f"gates of the new netlist in the cones {len(gate_names)}",
+        f"inverters at cuts                     {len(inverted)}",
+        f"cells of the patch                    {len(gate_names) + len(inverted)}",
+        f"cut nets taken from the layout        {len(cut_nets)}",
+    ]
+    print("\n".join(counts))
     with open(args.report, "w") as handle:
-        handle.write(f"registers with a changed next state  {len(registers)}\n")
-        handle.write(f"changed register inputs               {len(changed)}\n")
-        handle.write(f"gates of the new netlist in the cones {len(gate_names)}\n")
-        handle.write(f"inverters at cuts                     {len(inverted)}\n")
-        handle.write(f"cells of the patch                    {len(gate_names) + len(inverted)}\n")
-        handle.write(f"cut nets taken from the layout        {len(cut_nets)}\n")
+        handle.write("\n".join(counts) + "\n")
         for name, pin, net in changed:
             handle.write(f"end {name}/{pin}\n")
         for name in gate_names:
             handle.write(f"gate {name} {new.instances[name]['cell']}\n")
-    with open(args.report) as handle:
-        print(handle.read().split("end ")[0], end="")
 
 
 if __name__ == "__main__":
