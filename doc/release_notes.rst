@@ -9,8 +9,9 @@ the packet port answers with one word that gives the block code and the
 revision (``doc/interface.rst``, Identification). The ECO was made on release
 1.2's routed database with the placement, clock trees and pins held
 (``doc/eco1.rst``). Release 1.3 is commit 561a493, whose later commits change
-documents, run records, the open list, two comments of the ECO's layout
-script and the ECO's CI target (which adds its coverage and mutants) only. The repository keeps release
+documents, run records, the open list, the ECO's CI target (which adds its
+coverage and mutants), and comments and tidying of the ECO's scripts, which
+rebuilt to a byte-identical patch and final DEF (commit 9ceb771). The repository keeps release
 1.2's RTL, testbench, constraints and layout scripts unchanged. ECO 1's RTL,
 testbench and model changes are patches in ``eco/`` that make applies to a
 copy, and the ECO itself is a script on release 1.2's final database. Both
