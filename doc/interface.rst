@@ -410,7 +410,7 @@ Opcode 8 lets software tell this block and its revision apart before it loads
 the twiddle table. Its response carries one data word. The block code is the
 same in every release, and the revision fields give the release.
 
-.. list-table:: Identification word, release 1.3
+.. list-table:: Identification word, release 1.4
    :header-rows: 1
 
    * - Bits
@@ -424,10 +424,34 @@ same in every release, and the revision fields give the release.
      - 1
    * - 31:24
      - minor revision
-     - 3
+     - 4
    * - 63:32
      - reserved
      - 0
+
+The revision changes with every revision of the layout, a metal-only one
+included, so that software can tell each die apart. The revision bits are
+driven by tie cells that a metal change can reconnect.
+
+.. list-table:: Revision of each release
+   :header-rows: 1
+
+   * - Release
+     - Major
+     - Minor
+     - Layout change
+   * - 1.0 to 1.2
+     - none
+     - none
+     - opcode 8 is ``BAD_OPCODE``
+   * - 1.3
+     - 1
+     - 3
+     - functional ECO (identification read)
+   * - 1.4
+     - 1
+     - 4
+     - all-layer ECO (revision cells and spare cells)
 
 Opcode 8 is answered like any other request. It takes its turn in the request
 order, and the rules on packet framing and on a reset of clk_ctl alone apply to
