@@ -123,9 +123,10 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, free=None):
         self.instances, self.ports = read_netlist(path)
         self.cells = cells
+        self.free = re.compile(free) if free else None
         self.driver = {}
         for name, inst in self.instances.items():
             cell = cells.get(inst["cell"])
@@ -141,6 +142,9 @@ class Design:
         cell = self.cells.get(self.instances[name]["cell"])
         return cell is None or cell["sequential"]
 
+    def is_free(self, name):
+        return self.free is not None and self.free.search(name) is not None
+
 
 def source_key(design, net):
     if net in ("1'b0", "1'h0"):
@@ -154,6 +158,8 @@ def source_key(design, net):
     name, pin = design.driver[net]
     if design.is_cut(name):
         return f"cut:{name}:{pin}"
+    if design.is_free(name):
+        return f"free:{name}:{pin}"
     return None
 
 
@@ -341,6 +347,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--free", help="instances of the new netlist whose outputs are taken as free inputs")
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -352,7 +359,10 @@ def main():
 
     synthesized = Design(args.synthesized, cells)
     layout = Design(args.layout, cells)
-    new = Design(args.new, cells)
+    new = Design(args.new, cells, args.free)
+    free_cells = sorted(name for name in new.instances if new.is_free(name))
+    if args.free and not free_cells:
+        sys.exit(f"eco_cones.py: no instance of the new netlist matches {args.free}")
 
     # RANDOM SOURCES
     generator = random.Random(args.seed)
@@ -445,8 +455,12 @@ def main():
                 top = stack.pop()
                 if top in new_gates or top in cut_nets or top in inverted:
                     continue
+                key = source_key(new, top)
+                if key is not None and key.startswith("free:"):
+                    new_gates[top] = new.driver[top][0]
+                    continue
                 value = new_value(top)
-                source = source_key(new, top) is not None
+                source = key is not None
                 if source or telling(value):
                     same = [n for n in by_value.get(value, []) if (top, n, False) not in rejected][:8]
                     opposite = [n for n in by_value.get(value ^ mask, []) if (top, n, True) not in rejected][:8]
@@ -482,6 +496,19 @@ def main():
     registers = sorted({name for name, _, _ in changed})
 
     # TCL FOR THE LAYOUT
+    # A free cell is named after its wrapper's index and its own name (a revision cell's
+    # u_high of g_revision[3] becomes PREFIX_revision_3_high), and every free cell of the
+    # new netlist is listed with its wrapper, used or not, so that the layout can place the
+    # unused ones beside their partners.
+    def free_name(name):
+        wrapper, own = name.rsplit("/", 1)
+        index = re.findall(r"\[(\d+)\]", wrapper)
+        return f"{args.prefix}_revision_{index[-1] if index else 0}_{re.sub(r'^u_', '', own)}"
+
+    gate_label = {name: free_name(name) if new.is_free(name) else None for name in gate_names}
+    labels = [label for label in gate_label.values() if label]
+    if len(set(labels)) != len(labels) or len({free_name(name) for name in free_cells}) != len(free_cells):
+        sys.exit("eco_cones.py: two free cells would take one name")
     net_names = {}
     for net in sorted(new_gates) + sorted(inverted):
         net_names[net] = f"{args.prefix}_net_{len(net_names)}"
@@ -505,8 +532,14 @@ def main():
         for index, name in enumerate(gate_names):
             inst = new.instances[name]
             pins = [[pin, token(net)] for pin, net in sorted(inst["pins"].items())]
-            handle.write("    " + tcl_list([f"{args.prefix}_cell_{index}", inst["cell"], pins]) + "\n")
+            handle.write("    " + tcl_list([gate_label[name] or f"{args.prefix}_cell_{index}", inst["cell"], pins]) + "\n")
         handle.write("}\n")
+        if args.free:
+            handle.write("set eco_free_cells {\n")
+            for name in free_cells:
+                used = int(name in gate_label)
+                handle.write("    " + tcl_list([free_name(name), new.instances[name]["cell"], name.rsplit("/", 1)[0], str(used)]) + "\n")
+            handle.write("}\n")
         handle.write("set eco_ends {\n")
         for name, pin, net in changed:
             handle.write("    " + tcl_list([name, pin, token(net)]) + "\n")
@@ -520,6 +553,9 @@ def main():
         f"cells of the patch                    {len(gate_names) + len(inverted)}",
         f"cut nets taken from the layout        {len(cut_nets)}",
     ]
+    if args.free:
+        counts.append(f"free cells of the new netlist         {len(free_cells)}")
+        counts.append(f"free cells that the cones use         {len(labels)}")
     print("\n".join(counts))
     with open(args.report, "w") as handle:
         handle.write("\n".join(counts) + "\n")
