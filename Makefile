@@ -54,8 +54,8 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
-.PHONY: function model-check all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
-    picture picture-final clean cts groute route eco final gds signoff signoff-base FORCE
+.PHONY: function model-check spare-cases all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
+    picture picture-final clean cts groute route eco final gds signoff signoff-eco1 signoff-base FORCE
 
 all: timing congestion check-floorplan equivalence picture
 
@@ -167,36 +167,43 @@ CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
 
-# The hand-off views are release 1.3's, from the ECO's final database. Release 1.2's come
-# from make handoff FINAL_DIR=build/flow/final HANDOFF=build/handoff_1.2.
-FINAL_DIR ?= build/eco1/final
+# The hand-off views are release 1.4's, from ECO 2's final database. Release 1.3's come from
+# make handoff FINAL_DIR=build/eco1/final HANDOFF=build/handoff_1.3, and release 1.2's from
+# make handoff FINAL_DIR=build/flow/final HANDOFF=build/handoff_1.2.
+FINAL_DIR ?= build/eco2/final
 include scripts/handoff.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # FULL SIGN-OFF
-# Release 1.3 is release 1.2's database with ECO 1. Every base stage from synthesis to the
-# GDS, then the ECO, then the sign-off command on the ECO's configuration, which writes its
-# figures to runs/signoff.csv for the record check, and the own checks on the ECO's
+# Release 1.4 is release 1.2's database with ECO 1 and ECO 2. Every base stage from synthesis
+# to the GDS, then both ECOs, then the sign-off command on ECO 2's configuration, which
+# writes its figures to runs/signoff.csv for the record check, and the own checks on ECO 2's
 # layout. Both run to the end, so that a miss in one does not hide the other. Four jobs
 # keep the run within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO1)/final/$(TOP).png
-	@sha256sum $(BUILD)/final/$(TOP).def
+# configuration, output folder, own-check target
+define signoff_run
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j 4 --record --out $(ECO1)/signoff > $(ECO1)/signoff.log 2>&1 || status=1; \
-	tail -40 $(ECO1)/signoff.log; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(SIGNOFF) run signoff/$(1).toml -j 4 --record --out $(2) > $(2).log 2>&1 || status=1; \
+	tail -40 $(2).log; \
+	$(MAKE) --no-print-directory $(3) || status=1; \
 	exit $$status
+endef
+
+signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO2)/final/$(TOP).png
+	@sha256sum $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def
+	$(call signoff_run,$(TOP)_eco2,$(ECO2)/signoff,eco2-own-checks)
+
+# Release 1.3 as it was signed off: ECO 1's configuration and the own checks on its layout.
+signoff-eco1: $(FINAL_GDS) $(ECO1_GDS) $(ECO1)/final/$(TOP).png
+	$(call signoff_run,$(TOP)_eco1,$(ECO1)/signoff,eco1-own-checks)
 
 # Release 1.2 as it was signed off: the base configuration and the own checks on the
 # base's final database.
 signoff-base: $(FINAL_GDS) $(BUILD)/final/$(TOP).png
-	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
-	tail -40 $(BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	$(call signoff_run,$(TOP),$(SIGNOFF_OUT),own-checks)
 
 # TIMING IN BOTH MODES
 timing: $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
@@ -227,7 +234,7 @@ $(BUILD)/place/congestion.rpt: $(STAMPS)/congestion
 # PLACED-DESIGN CHECK
 check-floorplan: $(BUILD)/place/check_floorplan.rpt
 
-$(STAMPS)/check_floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.tcl \
+$(STAMPS)/check_floorplan: $(PLACE_DB) $(FLOORPLAN_DB) scripts/check_floorplan.tcl scripts/spare_cells.tcl \
     scripts/clock_domains.tcl constraints/func.sdc flow/settings.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
@@ -277,7 +284,11 @@ function:
 model-check:
 	python3 model/test_model.py
 
-ci: function model-check eco1-function ci-flow early
+# The spare report against its cases, each of which must give its own verdict.
+spare-cases:
+	bash tests/cases/spares/run_cases.sh
+
+ci: function model-check eco1-function eco2-function spare-cases ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)

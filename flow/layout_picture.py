@@ -22,14 +22,16 @@ macros = []
 
 components = def_text[def_text.index("\nCOMPONENTS"):def_text.index("END COMPONENTS")]
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-# Cells whose names start with the prefix in 'marked', if given, are drawn over the rest.
-prefix = globals().get("marked", "")
+# Cells whose names start with a prefix in 'marked', if given, are drawn over the rest,
+# in orange for the first prefix and in blue for the second.
+prefixes = globals().get("marked", "").split()
 marked_cells = []
 for name, master, x, y, orient in re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components):
     if physical.match(master) or master not in sizes:
         continue
-    if prefix and name.startswith(prefix):
-        marked_cells.append((float(x) / units, float(y) / units))
+    for kind, prefix in enumerate(prefixes):
+        if name.startswith(prefix):
+            marked_cells.append((float(x) / units, float(y) / units, kind))
     size_x, size_y = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         size_x, size_y = size_y, size_x
@@ -68,8 +70,9 @@ for net, body in re.findall(r"- (VDD|VSS) (.*?);\s*\n(?=\s*-|\s*$)", special + "
         left = (float(x) - float(strap_width) / 2) / units
         painter.fillRect(int(left * scale), 0, max(1, int(float(strap_width) / units * scale)),
                          picture_height, color)
-for x0, y0 in marked_cells:
-    painter.fillRect(int(x0 * scale) - 1, int((die[3] - y0) * scale) - 1, 3, 3, pya.QColor(240, 120, 0))
+marks = [pya.QColor(240, 120, 0), pya.QColor(20, 60, 220)]
+for x0, y0, kind in marked_cells:
+    painter.fillRect(int(x0 * scale) - 1, int((die[3] - y0) * scale) - 1, 3, 3, marks[kind % len(marks)])
 painter.end()
 image.save(output, "PNG")
 print("layout picture: %d macros, %d marked cells, %d x %d pixels"

@@ -8,13 +8,14 @@ END = "# END SWEPT CELLS"
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: eco_except.py REMOVED_LIST CONFIGURATION")
-    removed_path, config_path = sys.argv[1:]
+    if len(sys.argv) < 3:
+        sys.exit("usage: eco_except.py REMOVED_LIST CONFIGURATION [ADDED_PATTERN...]")
+    removed_path, config_path = sys.argv[1:3]
     with open(removed_path) as handle:
         names = sorted(line.strip() for line in handle if line.strip())
     if not names:
         sys.exit("eco_except.py: the sweep removed no cell")
+    names += sys.argv[3:]
     with open(config_path) as handle:
         text = handle.read()
     if BEGIN not in text or END not in text:
@@ -25,7 +26,7 @@ def main():
     block = "\n".join([BEGIN, "except = ["] + rows + ["]", END])
     with open(config_path, "w") as handle:
         handle.write(head + block + tail)
-    print(f"eco_except.py: {len(names)} swept cells under except")
+    print(f"eco_except.py: {len(names) - len(sys.argv[3:])} swept cells and {len(sys.argv[3:])} patterns under except")
 
 
 if __name__ == "__main__":
