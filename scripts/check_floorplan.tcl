@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] clock_domains.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 set report [open $::env(REPORT) w]
 set failures 0
@@ -306,10 +307,13 @@ proc driven_by_port {iterm port} {
 set scan_flops 0
 set plain_flops {}
 set kept_flops 0
+set spare_flops 0
 set enable_faults {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[is_spare $inst]} {
+        incr spare_flops [is_register [$inst getMaster]]
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
         if {![driven_by_port [$inst findITerm SE] $scan_enable_port]} {
             lappend enable_faults [plain_name [$inst getName]]
@@ -326,7 +330,7 @@ foreach inst [$block getInsts] {
     }
 }
 result scan_flops [expr {$scan_flops > 0 && ![llength $plain_flops] && ![llength $enable_faults]}] \
-    "$scan_flops scan flops, $kept_flops kept off the chains, [llength $plain_flops] plain [lrange $plain_flops 0 3], [llength $enable_faults] enable faults [lrange $enable_faults 0 3]"
+    "$scan_flops scan flops, $kept_flops kept off the chains, $spare_flops spare, [llength $plain_flops] plain [lrange $plain_flops 0 3], [llength $enable_faults] enable faults [lrange $enable_faults 0 3]"
 
 # SCAN CHAINS
 # Each chain is followed from scan_in to scan_out, from every flop's QN to the next SI pin
@@ -367,7 +371,7 @@ proc chain_loads {net} {
 set sources [clock_sources]
 set domain_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
         dict incr domain_flops [clock_domain [$inst findITerm CLK] $sources]
     }
 }

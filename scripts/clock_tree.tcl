@@ -1,6 +1,7 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] clock_domains.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 set insertion_limits {clk_dsp 350 clk_est 420 clk_ctl 420}
@@ -15,8 +16,13 @@ set block [ord::get_db_block]
 set sources [clock_sources]
 set arrivals {}
 set unreadable {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![is_register [$inst getMaster]]} {
+        continue
+    }
+    if {[is_spare $inst]} {
+        incr spares
         continue
     }
     set name [plain_name [$inst getName]]
@@ -42,6 +48,9 @@ proc result {ok text} {
 }
 
 puts $report "corner $::env(CORNER)"
+if {$spares} {
+    puts $report "NOTE $spares spare flops left out"
+}
 result [expr {![llength $unreadable]}] \
     "[llength $unreadable] registers without a clock arrival [lrange $unreadable 0 4]"
 foreach domain {clk_dsp clk_est clk_ctl fe_clk} {

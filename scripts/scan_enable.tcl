@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] clock_domains.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 # SCAN ENABLE TREE
@@ -13,7 +14,7 @@ set deepest 0
 set sinks 0
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SE]
-    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [is_spare $inst]} {
         continue
     }
     set net [$enable getNet]
