@@ -777,3 +777,136 @@ the ECO's layout (run r30).
        and the section points to the framing and reset rules without "below".
      - ``packets`` on release 1.2's RTL answers opcode 8 ``BAD_OPCODE``
        and fails the patched testbench
+
+ECO 2 review
+------------
+
+ECO 2 (revision cells and spare cells) was reviewed once from the
+requirements, the plan (the ECO 2 document), the identification section of the
+interface specification and the change alone: the RTL patch, the spare plan,
+the layout steps, the metal trial and the sign-off configuration. The review
+found two faults of high severity, two of medium and one of low, all fixed
+before the release. The outcomes give the figures of the ECO's layout (run
+r31 and the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-64
+     - The patched copy applies only the RTL patch, so its testbench and
+       model still expect minor revision 3 while the RTL answers 4, and
+       every identification read of ``packets`` fails.
+     - high
+     - Fixed: the testbench and model patches expect minor revision 4.
+     - bench run ``packets``; ``make eco2-function``
+   * - DR-65
+     - Revision bit 17 drives two pins (B2, B3) of one gate. Repair of the
+       patch gave B2 a tie of its own, so a metal change that moves bit 17's
+       loads to the high tie would leave B2 low and the bit at 0.
+     - high
+     - Fixed: the spares step puts every load that the patch wires to a
+       revision tie back on that tie's net and removes the extra tie. The
+       spare report fails a revision load that takes any other tie.
+     - ``make spare-report``; the metal trial
+   * - DR-66
+     - The own checks count the 41 spare flops as registers and scan flops:
+       41 registers without a clock arrival, 41 scan enables on a tie and 41
+       scan flops on no chain.
+     - medium
+     - Fixed: the clock tree, scan enable and chain checks leave out cells
+       named ``spare_*``, and the spare report checks that their inputs are
+       tied.
+     - ``make eco2-own-checks``
+   * - DR-67
+     - The configuration held no goals, the plan gave no bound for
+       ``nets_rerouted``, and the first bound on added cells counted the 16
+       used revision ties twice.
+     - medium
+     - Fixed: five goals, 826 cells added, 236 removed, none resized or
+       moved, 872 nets rerouted, each derived in the plan.
+     - sign-off ``goals``
+   * - DR-68
+     - The reach is measured to a cluster's centre, and cluster 15's flop
+       stands 12 um from it, so four control registers outside the full
+       channel are 26.7 to 28.1 um from the nearest spare flop.
+     - low
+     - Fixed in the plan: the reach is defined to the centre, and the widest
+       cells now take the sites nearest it. A flop 12 um off the centre
+       still serves a metal change within reach of its wires.
+     - ``make spare-report`` (widest cluster)
+   * - DR-69
+     - Synthesis folds a revision cell's constant into the response
+       multiplexer, and the revision can no longer be moved by metal.
+     - high
+     - None needed: both ties carry ``keep`` and synthesis sees them as
+       cells without a function. The new netlist has 32 ties, each used
+       one on a net into the multiplexer.
+     - ``make eco2-cones`` (16 free cells used); the metal trial's
+       equivalence check
+   * - DR-70
+     - The cone finder wires only the three bits that change from minor 3
+       to 4, so the other 13 stay constants of the layout.
+     - high
+     - None needed: the revision cells' outputs are free inputs of the cone
+       finder, so all 16 bits reach 32 changed registers (both response
+       queue entries, bits 16 to 31) and each is wired to its cell.
+     - ``make eco2-cones``; ``make spare-report`` (16 bits)
+   * - DR-71
+     - A cluster lands in a full row, in the IR spot beside
+       ``capture_c3_b0_m1``, in a port band or in a macro halo.
+     - medium
+     - None needed: clusters take free sites only, outside the bands, the
+       IR box and the rows' halos, and no start cell moves. The top of the
+       channel between ``capture_c1_b0_m0`` and ``m1`` has no free site, so
+       its 172 registers are allowed 45 um (pending ``spare-reach``).
+     - ``make spare-report`` (keep-outs, reach); sign-off ``frozen``,
+       ``placement``
+   * - DR-72
+     - A spare input left floating, or a spare output on a net.
+     - medium
+     - None needed: every spare input is on its cluster's tie net and every
+       output is left without a net.
+     - ``make spare-report`` (1,271 inputs tied, 533 outputs open);
+       sign-off ``structure``
+   * - DR-73
+     - A spare flop on a clock net, or with its clock left floating.
+     - medium
+     - None needed: its clock is on the cluster's tie net, off every tree.
+       The clock tree check of ``frozen`` counts each as an added register,
+       and they stand under ``except``.
+     - sign-off ``clocks``, ``constrained``, ``frozen``; ``make spare-report``
+   * - DR-74
+     - Hold at FF on the rewired revision bits.
+     - low
+     - None needed: a tie launches no path, and the paths into the 32
+       rewired registers run from the word select. Both hold steps found no
+       end short of the ECO's margin. A later metal change that moves a bit
+       to 1 sensitizes other paths, so it needs its own timing run.
+     - sign-off ``slack``; the metal trial's ``slack``
+   * - DR-75
+     - The spare flops upset the scan chains or their balance.
+     - low
+     - None needed: the spare flops stay out of every chain, so the chains
+       and their lengths are release 1.3's.
+     - ``make scan-shift`` and ``make scan-chains`` on ECO 2's layout
+   * - DR-76
+     - The structure check reports the spare cells' outputs as constant.
+     - low
+     - None needed: the outputs carry no net, and the structure check
+       passed without an ``[[allow]]``. An entry that matches nothing would
+       fail, so none is listed.
+     - sign-off ``structure``
+   * - DR-77
+     - The metal trial moves the wrong bits. Minor revision 4 to 5 changes
+       only bit 24 (revision bit 8), from low to high.
+     - low
+     - None needed: the trial moves bit 8's load to its high tie. The
+       frozen check with ``base_layers`` found no change of cell, place or
+       fill.
+     - ``make eco2-metal-trial``

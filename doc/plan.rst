@@ -9,7 +9,10 @@ packets and registers are specified in the interface document; this plan gives
 the arithmetic, the pipelines, the memories, the floorplan and the clocking.
 Release 1.3 adds the identification read (opcode 8) to the packet port as an
 ECO on release 1.2's routed database; its flow, cone count and goals are given
-in the ECO 1 document (``doc/eco1.rst``).
+in the ECO 1 document (``doc/eco1.rst``). Release 1.4 adds revision cells and
+spare cells for changes in metal only, as an ECO on release 1.3's database;
+the spares' count, mix and places are derived in the ECO 2 document
+(``doc/eco2.rst``).
 
 Units and data flow
 -------------------
