@@ -31,3 +31,19 @@ channelbill_eco1,setup_slack_ns,0.02879
 channelbill_eco1,synth_cells,80602
 channelbill_eco1,timed_endpoints,112868
 channelbill_eco1,wire_length_um,1.67181e+06
+channelbill_eco2,bench_four_channel_cycles,38056
+channelbill_eco2,bench_transform_cycles,6218
+channelbill_eco2,bench_update_cycles,4132
+channelbill_eco2,cell_area_um2,16069.2
+channelbill_eco2,core_area_um2,90878.9
+channelbill_eco2,die_area_um2,90878.9
+channelbill_eco2,excepted_endpoints,41160
+channelbill_eco2,exceptions,17
+channelbill_eco2,hold_slack_ns,0.008166
+channelbill_eco2,max_delays_ns,10.9766
+channelbill_eco2,period_ns,0.976562
+channelbill_eco2,power_mw,152.937
+channelbill_eco2,setup_slack_ns,0.028762
+channelbill_eco2,synth_cells,80438
+channelbill_eco2,timed_endpoints,112868
+channelbill_eco2,wire_length_um,1.67263e+06
