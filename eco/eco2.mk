@@ -114,7 +114,7 @@ $(ECO2)/plan/spares.tcl: $(ECO2_STAMPS)/plan
 	    --tcl $@.new --report $(ECO2)/plan/spares.rpt
 	@mv $@.new $@
 
-$(eval $(call eco2_stage,spares,$(ECO2)/patch/$(TOP).odb,eco2_spares,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES),SPARES_TCL=$(ECO2)/plan/spares.tcl,$(ECO2)/plan/spares.tcl))
+$(eval $(call eco2_stage,spares,$(ECO2)/patch/$(TOP).odb,eco2_spares,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES),SPARES_TCL=$(ECO2)/plan/spares.tcl,$(ECO2)/plan/spares.tcl flow/eco_route.tcl))
 $(eval $(call eco2_stage,hold_shift,$(ECO2)/spares/$(TOP).odb,eco1,constraints/shift.sdc,$(FAST_LIB_FILES),,ECO_STEP=hold ECO_MODE=shift))
 $(eval $(call eco2_stage,hold_func,$(ECO2)/hold_shift/$(TOP).odb,eco1,constraints/func.sdc,$(FAST_LIB_FILES),,ECO_STEP=hold ECO_MODE=func))
 $(eval $(call eco2_stage,final,$(ECO2)/hold_func/$(TOP).odb,final,constraints/func.sdc,$(LIB_FILES),$(FAST_LIB_FILES),))
@@ -159,7 +159,7 @@ build/$(1)/synth/$(TOP).v: build/$(1)/stamps/synth
 	    > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040" build/$(1)/synth/synth.log
 
-build/$(1)/stamps/final: $(ECO2_DB) flow/eco2_metal.tcl flow/settings.tcl flow/setup.tcl constraints/func.sdc FORCE
+build/$(1)/stamps/final: $(ECO2_DB) flow/eco2_metal.tcl flow/eco_route.tcl flow/settings.tcl flow/setup.tcl constraints/func.sdc FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $(ECO2)/final/$(TOP).spef,$(2) $$(LIB_FILES) $$(FAST_LIB_FILES))
 
 build/$(1)/final/$(TOP).odb: build/$(1)/stamps/final

@@ -1,5 +1,6 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -52,16 +53,7 @@ if {!$moved} {
 }
 
 # ROUTES OF THE MOVED NETS
-global_route -start_incremental
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $::env(OUTPUT)_drc.rpt -droute_end_iter $route_iterations
+route_again [dict values $touched]
 
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(OUTPUT).v
 save_and_extract $::env(OUTPUT)
