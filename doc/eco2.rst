@@ -57,8 +57,12 @@ Count and mix
 ~~~~~~~~~~~~~
 
 The patched copy synthesizes to 80,462 cells, of which 19,554 are registers,
-so about 60,900 are logic. One percent of that is about 610 cells. With 14
-cells a cluster, 41 clusters give 574 spares (0.94%).
+so about 60,900 are combinational. One percent of that is about 610 cells.
+With 14 cells a cluster, 41 clusters give 574 spares (0.94%). Sign-off's
+``logic_cells`` figure counts the registers too (80,280), and the spares are
+0.72% of it. The count follows from the reach below more than from the
+percentage: fewer, larger clusters would leave registers out of reach, and
+more would crowd the few free sites of the busy channels.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -134,7 +138,7 @@ near the centre spreads further (cluster 15's flop stands 12 um from it).
 The top of the channel between ``capture_c1_b0_m0`` and ``capture_c1_b0_m1``
 (x 48.6 to 57.3 um, above y 205 um) is full: its rows hold no free site from
 y 208 um to the port band. Its 172 control registers (mostly the engine's
-issue queue) are up to 42.3 um from a cluster; 96 of them are beyond 25 um. We
+issue queue) are up to 42.2 um from a cluster; 96 of them are beyond 25 um. We
 do not move a start cell to make room, so the plan allows 45 um there.
 
 No cluster stands in the top-row spot beside ``capture_c3_b0`` that holds the
@@ -318,19 +322,38 @@ clock pins are on tie nets.
        each cluster (164): its tie net and the neighbours that the detailed
        router reworks around the new cells
 
-Metal trial
------------
+Metal trials
+------------
 
-The trial that the revision cells exist for runs on a copy of ECO 2's final
-database and is not released. ``make eco2-metal-trial`` takes minor revision
-4 to 5 (revision bit 8, word bit 24, from low to high) with
-``flow/eco2_metal.tcl``, which moves the bit's loads to the other tie and
-routes the two nets again, leaving every cell and the fill as they are. It is
-judged by ``signoff/channelbill_eco2_metal.toml`` with ``--only
-frozen,equiv,timing``: ``[frozen]`` starts from ECO 2's final DEF and keeps
-``base_layers``, the clock trees, pins, pin order and outline, and the
-equivalence check holds the layout to the patched RTL synthesized with minor
-revision 5 (``eco/metal_trial_rtl.patch``).
+The trials that the revision cells exist for run on copies of ECO 2's final
+database and are not released. ``flow/eco2_metal.tcl`` moves the loads of
+every revision bit whose new value differs to the bit's other tie, giving that
+tie's output a net if it has none, and routes the touched nets again; every
+cell, its place and the fill stay as they are. Each trial is judged by
+``signoff/channelbill_eco2_metal.toml``: ``[frozen]`` starts from ECO 2's final
+DEF and keeps ``base_layers``, the clock trees, pins, pin order and outline,
+and the equivalence check holds the layout to the patched RTL synthesized with
+the new revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Change
+     - Checks
+   * - ``make eco2-metal-trial``
+     - minor revision 4 to 5 (``eco/metal_trial_rtl.patch``): revision bit 8,
+       word bit 24, from low to high
+     - frozen, equiv and every timing check
+   * - ``make eco2-metal-all-trial``
+     - every bit to its other value, revision 0x0401 to 0xFBFE
+       (``eco/metal_all_rtl.patch``), so that each cell is seen to move,
+       bit 17 with both its loads
+     - frozen and equiv
+
+The frozen figure ``cells_added`` counts a tie whose output had no net as
+added once it drives one (1 and 16 in the two trials), although
+``base_layers`` finds no cell added or moved. The trials hold no goal on it.
 
 Building
 --------
@@ -343,5 +366,5 @@ Building
 - ``make signoff-base``: release 1.2's sign-off.
 - ``make eco2-source``, ``eco2-synth``, ``eco2-cones``, ``eco2-spares``,
   ``eco2-layout``, ``eco2-own-checks``, ``spare-report``: the ECO step by step.
-- ``make eco2-metal-trial``: the metal trial.
+- ``make eco2-metal-trial``, ``make eco2-metal-all-trial``: the metal trials.
 - ``make eco2-function``: the function checks of ECO 2's patched copy.

@@ -159,14 +159,14 @@ def free_runs(rows, components, sizes, units, keep_outs):
                     cut.append((kx1 + (-(kx1 - a)) % step, b))
             pieces = [(a, b) for a, b in cut if b > a]
         kept.extend([a, b, row_y, orient, step] for a, b in pieces)
-    return kept, height
+    return kept
 
 
 # CLUSTER CENTRES
-# A register can be a cluster's centre when the free sites within a small box around it
-# take the cluster with room to spare. The centres are then a greedy cover of the control
-# registers: each is the candidate whose circle of the planning radius takes the most
-# registers not yet covered.
+# A point of a grid can be a cluster's centre when the free sites within a small box
+# around it take the cluster with room to spare. The centres are then a greedy cover of
+# the control registers: each is the candidate whose circle of the planning radius takes
+# the most registers not yet covered.
 def free_width(runs, units, box):
     rows = {}
     for left, right, row_y, orient, step in runs:
@@ -275,7 +275,7 @@ def main():
     units, rows, regions, components = read_def(args.def_path)
     ir_box = tuple(round(float(v) * units) for v in args.ir_box.split())
     keep_outs = [tuple(r) for r in regions] + [ir_box]
-    runs, height = free_runs(rows, components, sizes, units, keep_outs)
+    runs = free_runs(rows, components, sizes, units, keep_outs)
     placed = {plain(name): (master, x, y) for name, master, x, y in components}
 
     # CONTROL REGISTERS
@@ -291,6 +291,7 @@ def main():
                 points.append((x / units + width / 2, y / units + tall / 2))
     if not points:
         sys.exit("eco_spares.py: no control register found")
+
     # SPARE CLUSTERS
     mix = []
     for item in args.mix.split(","):
@@ -375,10 +376,10 @@ def main():
     # centres.
     placed_centres = []
     for label, tie, centre in clusters:
-        members = [(x / units + sizes[master][0] / 2, y / units + ROW_HEIGHT / 2)
-                   for name, master, x, y, orient, cluster in spare_places if cluster == label]
-        placed_centres.append((sum(p[0] for p in members) / len(members),
-                               sum(p[1] for p in members) / len(members)))
+        cells = [(x / units + sizes[master][0] / 2, y / units + ROW_HEIGHT / 2)
+                 for name, master, x, y, orient, cluster in spare_places if cluster == label]
+        placed_centres.append((sum(p[0] for p in cells) / len(cells),
+                               sum(p[1] for p in cells) / len(cells)))
     exempt = [float(v) for v in args.exempt_box.split()]
     reach = 0.0
     farthest = None
