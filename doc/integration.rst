@@ -50,7 +50,7 @@ SRAMs). Jitter and skew of the chip's clocks at the ``clk_dsp`` and ``fe_clk``
 pins must stay within those uncertainties.
 
 The block's own trees add the insertion below, from the clock port to the
-mean of the registers on each clock's data ports (run r30, the sign-off's
+mean of the registers on each clock's data ports (run r32, the sign-off's
 figures from extracted parasitics, midway between the early and late
 arrival; the same mean that its port-skew check reads). The chip balances
 its logic around the block against these figures, which the timing models and
@@ -263,11 +263,11 @@ per macro, so they are estimates.
    * - Figure
      - Value
    * - power on the workload, typical corner
-     - 152.9 mW, of which the macros 123.9 mW (run r30)
+     - 152.9 mW, of which the macros 123.9 mW (run r32)
    * - static drop, VDD
-     - 2.28%, 16.0 mV (run r30)
+     - 2.28%, 16.0 mV (run r32)
    * - static drop, VSS
-     - 1.84%, 12.9 mV (run r30)
+     - 1.84%, 12.9 mV (run r32)
 
 Scan
 ----
@@ -277,7 +277,7 @@ Every register but the divider and reset-synchronizer registers is a scan flop
 ``scan_out[i]`` and lies within one clock domain. The chains are stitched by
 location after placement and restitched by clock leaf after the clock trees,
 each domain's flops cut into chains of equal share, so their lengths belong to
-the layout. Those of run r30 are:
+the layout. Those of run r32 are:
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +303,12 @@ its domain's balanced share, the bound that the plan derives. The chain file
 of a build lies beside its clock-tree database
 (``build/flow/cts/scan_chains.txt``).
 
+The 41 spare flops of release 1.4 (``spare_*_sdfh_0``) are on no chain, and
+their clock, scan enable, scan input and data pins are tied low. A chip timer
+reports their clock pins as unclocked; the block's own read-back of its SDC
+leaves out exactly that finding. A metal change that uses a spare flop also
+gives it a clock and, if it must be tested, a place in a chain.
+
 The shift procedure is:
 
 1. Set ``scan_mode`` to 1 and keep it there for the whole test. Both divider
@@ -320,9 +326,9 @@ The shift procedure is:
 Views
 -----
 
-``make handoff`` writes every view of release 1.3 into ``build/handoff/`` from
-the ECO's final database that ``make signoff`` leaves in
-``build/eco1/final/``, and reads each one back. It does not run the layout,
+``make handoff`` writes every view of release 1.4 into ``build/handoff/`` from
+ECO 2's final database that ``make signoff`` leaves in
+``build/eco2/final/``, and reads each one back. It does not run the layout,
 and it stops with a message when the final files are missing. The views are
 not kept in the repository. Release 1.3 has release 1.2's outline, pins, pin
 order, clock trees and placement; ECO 1 adds cells named ``eco1_cell_*`` and
@@ -472,7 +478,7 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r30
+``crossing-arrivals``, and the report gives the figures behind it. In run r32
 the 2,228 pairs differed by at most 62.2 ps at SS and 62.6 ps at FF, the
 readout handoff's pairs, whose capture registers are clocked ahead of their
 read registers by design.

@@ -4,59 +4,58 @@ Channelbill-USP release notes
 What the release holds
 ----------------------
 
-Release 1.3 is release 1.2 with ECO 1, the identification read: opcode 8 on
-the packet port answers with one word that gives the block code and the
-revision (``doc/interface.rst``, Identification). The ECO was made on release
-1.2's routed database with the placement, clock trees and pins held
-(``doc/eco1.rst``). Release 1.3 is commit 561a493, whose later commits change
-documents, run records, the open list, the ECO's CI target (which adds its
-coverage and mutants), and comments and tidying of the ECO's scripts, which
-rebuilt to a byte-identical patch and final DEF (commit 9ceb771). The repository keeps release
-1.2's RTL, testbench, constraints and layout scripts unchanged. ECO 1's RTL,
-testbench and model changes are patches in ``eco/`` that make applies to a
-copy, and the ECO itself is a script on release 1.2's final database. Both
-releases are rebuilt from the commit::
+Release 1.4 is release 1.3 with ECO 2, which prepares the block for changes
+in metal only: the identification word's revision bytes come from revision
+cells, and 41 clusters of spare cells stand over the logic channels
+(``doc/eco2.rst``). It answers minor revision 4 (``doc/interface.rst``,
+Identification). The ECO was made on release 1.3's routed database with the
+placement, clock trees and pins held. Release 1.4 is commit 41d5157; its later
+commits add the recorded figures, run records and documents, let the
+hand-off's SDC read-back leave out the spare flops' unclocked clock pins, and
+share one routing proc between the spares step and the metal trials and tidy
+the spare plan, with which ECO 2's final DEF and the trials' DEFs rebuilt
+byte-identical. The
+repository keeps release 1.2's RTL, testbench, constraints and layout scripts
+unchanged, and ECO 1's patches and layout script. Each release is rebuilt
+from the commit::
 
-    make signoff        # release 1.2's database, ECO 1, sign-off of channelbill_eco1, own checks on its layout
+    make signoff        # release 1.2's database, ECO 1, ECO 2, sign-off of channelbill_eco2, own checks on its layout
+    make signoff-eco1   # release 1.3's sign-off as it was: channelbill_eco1 and the own checks on its layout
     make signoff-base   # release 1.2's sign-off as it was: channelbill and the own checks on its database
-    make handoff        # release 1.3's GDS, LEF, timing models, netlists, SPEF and SDC, each read back
+    make handoff        # release 1.4's GDS, LEF, timing models, netlists, SPEF and SDC, each read back
 
 ``doc/integration.rst`` lists every view with its corner, mode and target.
 
 Sign-off verdict
 ----------------
 
-Commit 561a493 was rebuilt by one ``make signoff`` from a clean checkout with
-an empty build folder (run r30). Release 1.2's final DEF in that build is
-byte-identical to run r28's, so release 1.2's verdict stands for the ECO's
-start database. The sign-off command on the ECO's configuration gave::
+Commit 41d5157 was rebuilt by one ``make signoff`` from a clean checkout with
+an empty build folder and an empty HOME (run r32, 95 minutes). Release 1.2's
+final DEF in that build is byte-identical to run r28's and ECO 1's to release
+1.3's, so both earlier verdicts stand for the ECO's start database. The
+sign-off command on ECO 2's configuration gave::
 
-    SIGNOFF PASS channelbill_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS channelbill_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-(the lock check had nothing to compare in the clean clone's folder, which does
-not hold the specification's locked copy; it passed in the release run below),
-and every one of the project's own checks passed on the ECO's layout.
-``signoff run signoff/channelbill_eco1.toml --release`` on that build, from a
-checkout with the figures it recorded committed in ``runs/signoff.csv``,
-gave::
+and all 14 of the project's own checks passed on ECO 2's layout, the spare
+report among them. ``signoff run signoff/channelbill_eco2.toml --release`` on
+that build, from the checkout with the recorded figures committed, gave::
 
-    SIGNOFF PASS channelbill_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS channelbill_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.3 is signed off. ECO 1 added 368 cells (351 of the patch, 17 of
-repair) and swept 312, resized and moved no start cell and routed 1,889 nets
-again, within the goals that its cone count of 351 cells sets (at most 702
-cells added and removed, none resized or moved, at most 2,106 nets). The
-frozen check passed on placement, clock trees, pins, pin order and outline,
-and the equivalence check proved the layout equal to the patched RTL's
-netlist. Every figure that release 1.2 closed reads as it did: setup +28.8 ps
-at SS, hold +8.2 ps at FF in both modes (the readout handoff, +8.3 ps in
-release 1.2), clk_dsp insertion 344.9 ps, crossing arrivals at most 62.2
-ps at SS and 62.6 ps at FF, macro clock slew at most 47.6 ps at TT, every macro ahead of its
-registers, IR drop 2.28% on VDD and 1.84% on VSS, power 152.9 mW, 0 DRC and routing violations, 12 of 12
-bench runs and 24 of 24 gate-level runs on the patched testbench. The new
-paths into the 96 rewired registers have +167.2 ps of setup at SS and +28.4 ps
-of hold at FF. ``make handoff`` and ``make crossing-report`` built and read
-back every view on that build (2,228 crossing pairs, none over 80 ps).
+Release 1.4 is signed off. ECO 2 added 698 cells by the frozen figure (the
+patch of 118 with 7 of repair, and the 574 spares; the 16 unused revision
+ties, whose outputs have no net, are not counted) and swept 109, resized and
+moved no start cell and routed 799 nets again, within its goals (826, 236,
+0, 0, 872). Every figure that release 1.3 closed reads as it did: setup
++28.8 ps at SS, hold +8.2 ps at FF in both modes, clk_dsp insertion 344.9
+ps, skew 55.1 / 44.1 / 26.8 ps, crossing arrivals at most 62.2 ps at SS and
+62.6 ps at FF, macro advance 14.3 to 49.3 ps at SS and 6.1 ps and up at FF,
+macro clock slew at most 47.6 ps at TT, IR drop 2.28% on VDD and 1.84% on
+VSS, power 152.9 mW, hold cells 5,474, 0 DRC and routing violations, 12 of
+12 bench runs and 24 of 24 gate-level runs. The metal trials, not released,
+moved one revision bit and all 16 by wires alone and passed the frozen check
+with ``base_layers`` and the equivalence check. ``make handoff`` and ``make crossing-report`` built and read back every view on that build (2,228 crossing pairs, none over 80 ps; the SDC read-backs count 41 unclocked spare flops, as intended).
 
 Open items
 ----------
@@ -70,7 +69,7 @@ Layout
 ~~~~~~
 
 ``clock-insertion-aim``
-    The clk_dsp insertion is 344.9 ps at SS (runs r28 and r30): inside the 350 ps
+    The clk_dsp insertion is 344.9 ps at SS (runs r28, r30 and r32): inside the 350 ps
     limit by 5.1 ps, and 4.9 ps over the 340 ps that the clock arrival plan
     aims at so that a release keeps margin against routing. The latest path
     runs through a zigzag of the builder's tree, an upper net
@@ -82,7 +81,7 @@ Layout
 ``clock-advance``
     Seven of the 24 macros are clocked less than the plan's 30 ps ahead of
     their driving registers at SS and three more than 40 ps (14.3 to 49.3 ps
-    at SS, 14 in the window; run r30): the two capture_c3_b0 macros at 14.3
+    at SS, 14 in the window; runs r30 and r32): the two capture_c3_b0 macros at 14.3
     and 17.5 ps, whose latest reaching tap stands beside their pins in the
     top row, five others 0.4 to 6.2 ps short, and three 3.3 to 9.3 ps over.
     Every macro is ahead at FF (6.1 ps and up). The advance moves by up to
@@ -91,12 +90,19 @@ Layout
 
 ``ir-drop-top-row``
     The static drop on VSS rose to 1.84% (12.9 mV) from 1.72% in release 1.1,
-    while VDD fell to 2.28% from 2.31% (runs r28 and r30, within the 3% limit). Both
+    while VDD fell to 2.28% from 2.31% (runs r28, r30 and r32, within the 3% limit). Both
     are worst at the east end of a top-row segment beside capture_c3_b0_m1,
     where a clk_dsp tree buffer, that macro's tap buffer, input buffers and
     repair buffers crowd a row end that its rail feeds from the west. The
     plan asks that the branch cells raise no rail; the tap beside the pins is
     the latest that reaches those two macros, so the cells were not moved.
+
+``spare-reach``
+    96 of the 2,091 control registers are more than the plan's 25 um from a
+    spare cluster, all in the top of the channel between
+    ``capture_c1_b0_m0`` and ``capture_c1_b0_m1``, whose rows hold no free
+    site above y 208 um. The farthest is 42.2 um away (run r32). The plan
+    allows 45 um there, since ECO 2 moves no start cell.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -162,18 +168,14 @@ Testbench weaknesses
     counters equal in every cycle that sends a status word, so that mutant
     stays a survivor.
 
-``bench-ident-edge-sweep``
-    Release 1.3's testbench does not sweep an identification request or
-    response over every ``rst_ctl_n`` edge. The reset edge sweeps still use
-    status reads and writes, and an identification read follows each point
-    after its framing checks. An open identification request and a held
-    identification response meet the reset at one point each.
-
-``bench-ident-power-up``
-    No identification read is the first request after the power-up reset,
-    since every run first loads the twiddle table and the existing checks keep
-    their order. It is the first request after an added reset of each single
-    port and after the full reset at the end of ``divsync``.
+``bench-parser-opcode-known``
+    In a mutant draw with seed 2 (not sign-off's), a parser whose opcode
+    check takes every opcode as known survives, because the executor answers
+    an unknown opcode ``BAD_OPCODE`` by its default branch when the frame is
+    good. A PDR and induction proof over the parser and executor
+    (``tests/cases/ident_opcode_proof.sh``) shows it equal at the ports, but
+    sign-off's own proof cuts the instances, so it stays a survivor of that
+    draw.
 
 Thin margins
 ~~~~~~~~~~~~
@@ -181,7 +183,7 @@ Thin margins
 These pass and stand in no list, but a chip integrator should know them.
 
 - Hold at FF in both modes is +8.2 ps on the readout handoff
-  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, run r30; +8.3 ps in
+  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, runs r30 and r32; +8.3 ps in
   release 1.2), the worst hold path of the block. The capture registers lead
   their read bits by 8.4 to 62.6 ps at FF, with no cell between. The pair lies
   inside the block, so no chip timing reaches it, but it is the first path
@@ -202,6 +204,66 @@ These pass and stand in no list, but a chip integrator should know them.
   rests on them with a 10% derate (see the integration notes, SRAM views).
 - Power and IR drop rest on the workload run's activity averaged over the
   whole run and on the limits' power per macro, so they are estimates.
+
+What changed from release 1.3
+-----------------------------
+
+ECO 2, revision cells
+    The identification word's revision bytes (bits 16 to 31) come from 16
+    revision cells, each a tie-high and a tie-low cell of which one drives the
+    response multiplexer. Release 1.4 answers minor revision 4. A later
+    revision of the layout, a metal-only one included, changes the revision
+    by moving each changed bit's loads to the other tie of its cell, which
+    stands beside them.
+
+ECO 2, spare cells
+    41 clusters of 14 cells (574 spares, 0.94% of the logic cells) stand in
+    free sites over the logic channels: a tie-low cell, two each of
+    ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1`` and ``OAI21x1``, one
+    ``AO22x1``, one ``BUFx2`` and one scan flop ``SDFHx1``. Every input is on
+    the cluster's tie-low net, a flop's clock included, and every output is
+    open, so they serve no function until a metal change uses them. Every
+    control register has a cluster within 20.2 um but the 172 in the top of
+    the full channel between ``capture_c1_b0_m0`` and ``m1``, which are up to
+    42.2 um away (``spare-reach``). Names start with ``spare_``. A metal
+    change cuts a spare's inputs off the tie net and wires them to the
+    signals, and a new state bit takes its clock from the nearest leaf.
+
+How it was made
+    The patched RTL was synthesized with the base settings, and the cone
+    finder, with the revision cells' outputs as free inputs, gave 32 changed
+    registers (both response queue entries, bits 16 to 31) and a patch of
+    118 cells, which ECO 1's script put into release 1.3's final database
+    with every start cell locked, sweeping 109 gates of the old cones. A
+    second step put the spares and the unused revision ties on free sites
+    and routed their tie nets; no start cell moved. Two metal trials on a
+    copy of the result, not released, moved one bit (minor 4 to 5) and all
+    16 bits by wires alone, and each passed the frozen check with
+    ``base_layers`` and the equivalence check against the RTL resynthesized
+    with the new revision.
+
+Testbench and model
+    The patched testbench expects minor revision 4, sweeps an identification
+    read and its response over every edge around each reset, and sends an
+    identification read as the first request after the power-up reset,
+    which closes release 1.3's two identification weaknesses.
+
+Review
+    The change was reviewed once from the requirements, the plan and the
+    change alone (``doc/design_review.rst``, DR-64 to DR-77). Five faults
+    were fixed, among them a revision bit whose second load had been given a
+    tie of its own by repair.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 561a493, the start database of release 1.4. One ``make
+signoff`` from a clean checkout (run r30) gave SIGNOFF PASS on
+``channelbill_eco1`` (28 passed; lock not applicable in the clone) and all
+thirteen own checks passed; the release run on that build gave SIGNOFF PASS
+with 30 passed. Its timing, clock, IR, power and hold-cell figures are those
+that the sign-off verdict above gives for release 1.4, which held them. Run r32 rebuilt its final DEF byte for byte,
+and ``make signoff-eco1`` repeats its sign-off.
 
 What changed from release 1.2
 -----------------------------

@@ -60,3 +60,8 @@ r29_t3_eco1_start_cells_locked,eco 1 (trial; router timing; partial sign-off: el
 r29_t4_eco1_nearest_driver,eco 1 (trial; partial sign-off passes),func,28.8,0.0,8.2,,0,,f7ace0b
 r30_release_1_3,sign-off (ECO 1 on release 1.2),func,28.8,0.0,8.2,,0,16003,561a493
 r30_release_1_3,sign-off (ECO 1 on release 1.2),shift,4866.7,0.0,8.2,,0,16003,561a493
+r31_t1_eco2_spare_flop,eco 2 (trial; router timing; partial sign-off: frozen clock_tree lists the spare flops),func,22.1,0.0,11.2,,,,trial
+r31_t3_eco2_review_fixes,eco 2 (trial; partial sign-off passes but goals without bench figures),func,28.8,0.0,8.2,,0,16069,trial
+r32_release_1_4,sign-off (ECO 2 on release 1.3),func,28.8,0.0,8.2,,0,16069,41d5157
+r32_release_1_4,sign-off (ECO 2 on release 1.3),shift,4866.7,0.0,8.2,,0,16069,41d5157
+r32_metal_trial_minor_5,metal trial (not released; frozen base_layers and equiv pass),func,28.8,0.0,8.2,,,,41d5157
