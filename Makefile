@@ -288,7 +288,7 @@ model-check:
 spare-cases:
 	bash tests/cases/spares/run_cases.sh
 
-ci: function model-check eco1-function eco2-function spare-cases ci-flow early
+ci: function model-check eco1-function eco2-function-ci spare-cases ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)

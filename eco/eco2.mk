@@ -16,7 +16,7 @@ ECO2_GDS := $(ECO2)/final/$(TOP).gds
 # wired to its cell and not only the bits whose value changed.
 ECO2_FREE := g_revision\[[0-9]+\]\.u_revision/
 
-.PHONY: eco2-source eco2-synth eco2-cones eco2-layout eco2-function eco2-own-checks eco2-spares
+.PHONY: eco2-source eco2-synth eco2-cones eco2-layout eco2-function eco2-function-ci eco2-own-checks eco2-spares
 
 # PATCHED COPY
 eco2-source: $(ECO2)/design.json
@@ -218,6 +218,12 @@ $(ECO2)/final/$(TOP).png: $(ECO2_DB) flow/layout_picture.py
 	@tail -1 $(ECO2)/final/picture.log
 
 # FUNCTION CHECKS OF THE PATCHED COPY
+# CI runs the lock, design and bench checks only: with coverage and mutants as well it
+# took 20.6 minutes, over its 20. make signoff runs all of them.
 eco2-function: $(ECO2)/design.json
 	python3 $(ECO2_SRC)/model/test_model.py
 	$(SIGNOFF) run signoff/$(TOP)_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out $(ECO2)/function
+
+eco2-function-ci: $(ECO2)/design.json
+	python3 $(ECO2_SRC)/model/test_model.py
+	$(SIGNOFF) run signoff/$(TOP)_eco2.toml -j 8 --only lock,design,bench --out $(ECO2)/function
