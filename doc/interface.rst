@@ -191,7 +191,7 @@ the setup time of K1 can move every edge one later.
        low from here on
 
 On release, with R1 the first edge at which the reset port is high, ports and
-logic stay in reset through R4 and run from R5 on.
+logic stay in reset through R3 and run from R4 on.
 
 A request word taken at C3 (the clk_ctl K3) is counted by the request framing,
 so its packet is discarded through its ``last``. A response word taken at C3
@@ -209,8 +209,10 @@ clears at K4 too.
      - Clears the capture state, the transform and the readout. The front-end
        FIFO is flushed: the reader takes the writer's pointer, and each channel
        drops samples up to its next ``fe_start``. Capture buffers are emptied
-       and their symbols lost. A twiddle write that is waiting for clk_dsp ends
-       with status ``ABORTED``. Twiddle tables keep their contents.
+       and their symbols lost, as may be a symbol whose ``fe_start`` reaches
+       the port while the reset holds. A twiddle write that is waiting for
+       clk_dsp ends with status ``ABORTED``. Twiddle tables keep their
+       contents.
    * - ``rst_est_n``
      - 64 clk_dsp cycles
      - ``bur_valid`` falls at E3, the third clk_est edge that samples
@@ -232,15 +234,16 @@ clears at K4 too.
      - 16 fe_clk cycles
      - The FIFO writer stops writing and keeps its pointer. The reader in
        clk_dsp takes the writer's pointer, and each channel drops samples up to
-       its next ``fe_start``.
+       its next ``fe_start``. A symbol whose ``fe_start`` reaches the port while
+       the reset holds may be lost.
 
 Both FIFO pointers return to zero only when ``rst_fe_n`` and ``rst_dsp_n`` are
 low at the same time for at least the longer of their two minimum lengths.
 A full reset (all four resets low together for at least 64 clk_dsp cycles and
 16 fe_clk cycles) also clears the packet framing state, and is required once
-after power-up. ``pkt_in_ready`` stays low while clk_ctl or any other domain
-that a request needs is in reset, and for four clk_ctl cycles after it. After
-``rst_ctl_n`` alone it is first high at R9.
+after power-up. ``pkt_in_ready`` stays low while clk_dsp, clk_est or clk_ctl
+is in reset (a reset of fe_clk alone does not hold it), and for four clk_ctl
+cycles after. After ``rst_ctl_n`` alone the first request word can cross at R8.
 
 Subcarrier stream
 -----------------
@@ -266,8 +269,11 @@ and 1 first, bins 4094 and 4095 last). The stream is stopped only by
      - symbol number
 
 The block exponent e means that the true transform output is the stream value
-times 2^e. Symbol numbers count ``fe_start`` marks on each channel modulo 128,
-from zero after a full reset; a dropped symbol uses up its number.
+times 2^e. Symbol numbers count ``fe_start`` marks on each channel modulo 128.
+The first mark after a full reset is number 0, and a dropped symbol uses up its
+number. Symbol numbers and the status counters are cleared only by a full
+reset. A mark that arrives while ``rst_dsp_n`` or ``rst_fe_n`` holds may go
+uncounted, and a symbol that such a reset cuts may be counted as dropped.
 
 A symbol is dropped at its ``fe_start`` when its channel's next capture buffer
 still holds an earlier symbol that pass 0 has not read. Steady traffic with the
@@ -365,6 +371,12 @@ Parity makes the exclusive OR of all 64 header bits zero.
      - none
      - 1 word (see Identification)
 
+Data bits that the table does not assign must be zero (bit 7 and bits 63:35 of
+the arm word, bits 15:11 and 63:28 of the coefficient-read word). A twiddle
+write needs ``address`` + n at most 256, and a coefficient read needs first
+pair + number of pairs at most 2,048. A request that breaks either rule gets
+``BAD_VALUE``.
+
 A response to a rejected request carries no data words. Its status code says
 why.
 
@@ -402,6 +414,11 @@ why.
 
 Checks are made in the order of the table, so a packet with a bad header is
 reported as ``BAD_HEADER`` whatever its length.
+
+A twiddle write answered ``ABORTED`` may have written a leading part of its
+table words, into both copies. An arm answered ``ABORTED`` may have armed its
+probe, which the reset then ended: status word 1 then shows its channel,
+nothing averaged, exponent 0 and bit 19.
 
 Identification
 --------------
@@ -460,9 +477,11 @@ it as to every request.
 Configuration registers
 -----------------------
 
-Written by opcode 1. A write takes effect in the front end at the channel's next
-``fe_start``. The whole set of a channel is loaded there at once, so a symbol is
-always processed with one consistent set.
+Written by opcode 1. The front end loads the whole set of a channel at each
+``fe_start``, so a symbol is always processed with one consistent set. A write
+answered before an ``fe_start`` reaches the port is used from that symbol on. A
+write still in progress at the ``fe_start`` is used from that symbol or from the
+next, always as one set.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +533,9 @@ The probe ends after the symbol with d = c-1, or at the first symbol past the
 window. The number of symbols averaged is kept in status. A probe symbol that
 is cut short (a first pair with no last pair, or a reset of clk_dsp or clk_est)
 ends the probe as aborted, and the estimates are then not valid. The response
-to an arm returns at once with ``OK``; progress is seen in status.
+to an arm returns at once with ``OK``; progress is seen in status. An arm clears
+estimates valid (status word 1 bit 11), offset valid (word 2 bit 40) and the
+symbols summed (word 2 bits 39:32).
 
 An update computes a coefficient for every subcarrier from the average and
 replaces the average by it. Its response is sent when it is finished, at most
@@ -539,11 +560,12 @@ computed as the plan's probe estimator section gives.
      - exponent x, 0 to 15
 
 The entry stands for (re + j im) times 2^(x-2), which is close to 2^26 conj(A)
-/ \|A\|^2 for the average A. With the exponent E of status word 1, the coefficient for
-the true transform output is the entry's value times 2^-E. For every nonzero
-average, from \|A\| = 1 to full scale, the value differs from 2^26 / A by at most
-2^-13 of its size plus 1.5 mantissa steps (1.5 times 2^(x-2)), so no probe
-level clips it. An average of exactly zero gives the entry 0.
+/ \|A\|^2 for the average A. With the exponent E that status word 1 gives
+before the next arm, the coefficient for the true transform output is the
+entry's value times 2^-E, since an arm sets the exponent field to 0. For every
+nonzero average, from \|A\| = 1 to full scale, the value differs from 2^26 / A
+by at most 2^-13 of its size plus 1.5 mantissa steps (1.5 times 2^(x-2)), so no
+probe level clips it. An average of exactly zero gives the entry 0.
 
 Status
 ------
@@ -562,7 +584,7 @@ Status
      - symbols captured on ``channel``
    * - 0
      - 32
-     - capture idle
+     - capture idle: no channel is capturing a symbol
    * - 0
      - 33
      - engine idle
@@ -600,6 +622,8 @@ Status
      - 40
      - offset valid
 
+Bits 32 and 33 of word 0 are the block's, whatever ``channel`` is.
+
 Collisions
 ----------
 
@@ -613,8 +637,10 @@ outcome is as follows.
      - Outcome
    * - twiddle write while a channel is enabled, a symbol is being captured or
        the engine is busy
-     - ``BUSY``; nothing is written. Twiddles are written at boot, with every
-       channel disabled and the engine idle.
+     - ``BUSY``; nothing is written. The engine is busy until the last pair of
+       its symbol has left, also while ``bur_ready`` stalls the readout.
+       Twiddles are written at boot, with every channel disabled and the engine
+       idle.
    * - arm while a probe is armed or an update runs
      - ``BUSY``; the running probe or update goes on
    * - update while a probe is armed
