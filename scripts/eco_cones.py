@@ -123,8 +123,15 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, path, cells, free=None):
+    def __init__(self, path, cells, free=None, renames=(), spares=None):
         self.instances, self.ports = read_netlist(path)
+        if spares:
+            self.instances = {name: inst for name, inst in self.instances.items()
+                              if not re.search(spares, name)}
+        for new_name, old_name in renames:
+            if new_name not in self.instances or old_name in self.instances:
+                sys.exit(f"eco_cones.py: cannot rename {new_name} to {old_name} in {path}")
+            self.instances[old_name] = self.instances.pop(new_name)
         self.cells = cells
         self.free = re.compile(free) if free else None
         self.driver = {}
@@ -159,6 +166,11 @@ def source_key(design, net):
     if design.is_cut(name):
         return f"cut:{name}:{pin}"
     if design.is_free(name):
+        # A pattern with a group keys the source by it, so that a revision bit's tie in one
+        # netlist and its namesake of another name in the other draw the same values.
+        found = design.free.search(name)
+        if found.groups():
+            return f"free:{found.group(1)}"
         return f"free:{name}:{pin}"
     return None
 
@@ -275,7 +287,7 @@ class Miter:
         return f"{tag}_" + re.sub(r"[^\w]", "_", net)
 
 
-def prove_pairs(pairs, folder):
+def prove_pairs(pairs, folder, conflicts):
     """pairs: (design_a, net_a, design_b, net_b, inverted). Returns the indices not proved."""
     if not pairs:
         return set()
@@ -295,7 +307,7 @@ def prove_pairs(pairs, folder):
         handle.write(".inputs " + " ".join(inputs) + "\n")
         handle.write(".outputs " + " ".join(outputs) + "\n")
         handle.write("\n".join(miter.lines) + "\n.end\n")
-    result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; &get; &sat -a -C 200000; &put; print_status"],
+    result = subprocess.run(["yosys-abc", "-c", f"read_blif {blif}; strash; &get; &sat -a -C {conflicts}; &put; print_status"],
                             capture_output=True, text=True, timeout=1800)
     status = re.search(r"Status array contains (\d+) SAT, (\d+) UNSAT, and (\d+) UNDEC", result.stdout)
     if result.returncode or not status:
@@ -305,7 +317,7 @@ def prove_pairs(pairs, folder):
         sys.exit("eco_cones.py: the SAT run's counterexamples do not match its count")
     undecided = int(status.group(3))
     if undecided:
-        sys.exit(f"eco_cones.py: {undecided} pairs undecided; raise the conflict limit")
+        sys.exit(f"eco_cones.py: {undecided} pairs undecided; raise the conflict limit (--conflicts)")
     return failed
 
 
@@ -348,7 +360,21 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--free", help="instances of the new netlist whose outputs are taken as free inputs")
+    parser.add_argument("--layout-free", help="the layout's instances that stand for the free ones")
+    # Synthesis names a register by its reset value, so a register whose reset value
+    # changed comes back under another name.
+    parser.add_argument("--rename", action="append", default=[], metavar="NEW=OLD",
+                        help="a register of the new netlist that stands for the layout's register OLD")
+    parser.add_argument("--spares", help="cells of the layout that no synthesized netlist holds")
+    parser.add_argument("--conflicts", type=int, default=200000, help="the SAT solver's conflict limit for each pair")
+    # A unit with multipliers leaves their registers undecided, so such a unit is proved
+    # over the instance that holds the changed register, without the instances below it.
+    parser.add_argument("--proof-scope", choices=("unit", "instance"), default="unit",
+                        help="registers proved unchanged: those of the changed ones' units or instances")
     args = parser.parse_args()
+    renames = [tuple(pair.split("=", 1)) for pair in args.rename]
+    if any(len(pair) != 2 for pair in renames):
+        sys.exit("eco_cones.py: --rename takes NEW=OLD")
 
     cells = read_liberty(args.lib)
     for cell in cells.values():
@@ -357,9 +383,9 @@ def main():
             if direction == "output" and function and not cell["sequential"]:
                 cell["compiled"][pin] = compile_function(function)
 
-    synthesized = Design(args.synthesized, cells)
-    layout = Design(args.layout, cells)
-    new = Design(args.new, cells, args.free)
+    synthesized = Design(args.synthesized, cells, args.free)
+    layout = Design(args.layout, cells, args.layout_free, spares=args.spares)
+    new = Design(args.new, cells, args.free, renames)
     free_cells = sorted(name for name in new.instances if new.is_free(name))
     if args.free and not free_cells:
         sys.exit(f"eco_cones.py: no instance of the new netlist matches {args.free}")
@@ -415,23 +441,30 @@ def main():
 
     # UNCHANGED INPUTS, PROVED
     # An input that the draws find unchanged may still differ in a state they missed. The
-    # registers of each unit that holds a changed one are proved unchanged; the others rest
-    # on the draws and on the equivalence check of the final layout. A proof over the
-    # whole block took 18 minutes and left the multipliers undecided.
+    # registers of each unit (or instance) that holds a changed one are proved unchanged;
+    # the others rest on the draws and on the equivalence check of the final layout. A
+    # proof over the whole block took 18 minutes and left the multipliers undecided.
     folder = args.tcl + ".proof"
     os.makedirs(folder, exist_ok=True)
     flagged = {(name, pin) for name, pin, _ in changed}
     units = {name.split("/")[0] + "/" for name, _, _ in changed}
+    instances = {name.rsplit("/", 1)[0] for name, _, _ in changed}
+
+    def in_scope(name):
+        if args.proof_scope == "unit":
+            return name.startswith(tuple(units))
+        return name.rsplit("/", 1)[0] in instances
+
     kept = []
     for name, inst in new.instances.items():
-        if not new.is_cut(name) or not name.startswith(tuple(units)):
+        if not new.is_cut(name) or not in_scope(name):
             continue
         for pin, net in inst["pins"].items():
             if pin in ("CLK", "clk") or new.driver.get(net) == (name, pin) or (name, pin) in flagged:
                 continue
             kept.append((name, pin, net))
     missed = prove_pairs([(new, net, layout, layout.instances[name]["pins"][pin], False)
-                          for name, pin, net in kept], folder)
+                          for name, pin, net in kept], folder, args.conflicts)
     changed += [kept[index] for index in sorted(missed)]
     print(f"unchanged inputs proved: {len(kept) - len(missed)}, found changed by proof: {len(missed)}")
 
@@ -480,7 +513,7 @@ def main():
 
         pairs = [(new, net, layout, old, False) for net, olds in cut_nets.items() for old in olds] + \
                 [(new, net, layout, old, True) for net, olds in inverted.items() for old in olds]
-        failed = prove_pairs(pairs, folder)
+        failed = prove_pairs(pairs, folder, args.conflicts)
         print(f"walk {attempt}: {len(new_gates)} gates, {len(pairs)} matches, {len(failed)} not proved")
         if not failed:
             break
@@ -559,6 +592,8 @@ def main():
     print("\n".join(counts))
     with open(args.report, "w") as handle:
         handle.write("\n".join(counts) + "\n")
+        for new_name, old_name in renames:
+            handle.write(f"renamed {new_name} {old_name}\n")
         for name, pin, net in changed:
             handle.write(f"end {name}/{pin}\n")
         for name in gate_names:
