@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/logs.mk
 
 .DEFAULT_GOAL := all
 
