@@ -56,7 +56,7 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 .SECONDARY: $(STAMPS)/timing_func $(STAMPS)/timing_shift
 
 .PHONY: function model-check spare-cases all synth floorplan grid place timing congestion check-floorplan ci-flow ci equivalence early \
-    picture picture-final clean cts groute route eco final gds signoff signoff-eco1 signoff-base FORCE
+    picture picture-final clean cts groute route eco final gds signoff signoff-eco2 signoff-eco1 signoff-base FORCE
 
 all: timing congestion check-floorplan equivalence picture
 
@@ -168,18 +168,19 @@ CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
 
-# The hand-off views are release 1.4's, from ECO 2's final database. Release 1.3's come from
-# make handoff FINAL_DIR=build/eco1/final HANDOFF=build/handoff_1.3, and release 1.2's from
-# make handoff FINAL_DIR=build/flow/final HANDOFF=build/handoff_1.2.
-FINAL_DIR ?= build/eco2/final
+# The hand-off views are release 1.5's, from ECO 3's final database. An earlier release's
+# come from make handoff FINAL_DIR=build/eco2/final HANDOFF=build/handoff_1.4 (or eco1 for
+# 1.3, flow for 1.2).
+FINAL_DIR ?= build/eco3/final
 include scripts/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # FULL SIGN-OFF
-# Release 1.4 is release 1.2's database with ECO 1 and ECO 2. Every base stage from synthesis
-# to the GDS, then both ECOs, then the sign-off command on ECO 2's configuration, which
-# writes its figures to runs/signoff.csv for the record check, and the own checks on ECO 2's
+# Release 1.5 is release 1.2's database with ECO 1, 2 and 3. Every base stage from synthesis
+# to the GDS, then the three ECOs, then the sign-off command on ECO 3's configuration, which
+# writes its figures to runs/signoff.csv for the record check, and the own checks on ECO 3's
 # layout. Both run to the end, so that a miss in one does not hide the other. Four jobs
 # keep the run within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -193,8 +194,12 @@ define signoff_run
 	exit $$status
 endef
 
-signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO2)/final/$(TOP).png
-	@sha256sum $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def
+signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO3)/final/$(TOP).png
+	@sha256sum $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def $(ECO2)/final/$(TOP).def
+	$(call signoff_run,$(TOP)_eco3,$(ECO3)/signoff,eco3-own-checks)
+
+# Release 1.4 as it was signed off: ECO 2's configuration and the own checks on its layout.
+signoff-eco2: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO2)/final/$(TOP).png
 	$(call signoff_run,$(TOP)_eco2,$(ECO2)/signoff,eco2-own-checks)
 
 # Release 1.3 as it was signed off: ECO 1's configuration and the own checks on its layout.
@@ -289,7 +294,9 @@ model-check:
 spare-cases:
 	bash tests/cases/spares/run_cases.sh
 
-ci: function model-check eco1-function eco2-function-ci spare-cases ci-flow early
+# CI judges release 1.5's patched copy. The function checks of the earlier releases'
+# copies (function, eco1-function, eco2-function) are left to be run by hand.
+ci: model-check eco3-function-ci spare-cases ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)

@@ -427,7 +427,7 @@ Opcode 8 lets software tell this block and its revision apart before it loads
 the twiddle table. Its response carries one data word. The block code is the
 same in every release, and the revision fields give the release.
 
-.. list-table:: Identification word, release 1.4
+.. list-table:: Identification word, release 1.5
    :header-rows: 1
 
    * - Bits
@@ -441,7 +441,7 @@ same in every release, and the revision fields give the release.
      - 1
    * - 31:24
      - minor revision
-     - 4
+     - 5
    * - 63:32
      - reserved
      - 0
@@ -469,6 +469,10 @@ driven by tie cells that a metal change can reconnect.
      - 1
      - 4
      - all-layer ECO (revision cells and spare cells)
+   * - 1.5
+     - 1
+     - 5
+     - all-layer ECO (resets against requests)
 
 Opcode 8 is answered like any other request. It takes its turn in the request
 order, and the rules on packet framing and on a reset of clk_ctl alone apply to
@@ -514,7 +518,8 @@ Table word w (0 to 255) holds entries 4w to 4w+3, entry 4w+k in bits 32k+31 to
 32k, cosine in the upper half and sine in the lower half, both Q15. Entry r is
 expected to hold cos and sin of 2 pi r / 4096 for r from 0 to 1023; the block
 uses what it is given. A write puts each word into both copies of the table.
-The table is not reset.
+The table is not reset. A write that ``rst_ctl_n`` cuts leaves each of its own
+words old or new, and no other word changes.
 
 Probe and update
 ----------------
@@ -622,7 +627,8 @@ Status
      - 40
      - offset valid
 
-Bits 32 and 33 of word 0 are the block's, whatever ``channel`` is.
+Bits 32 and 33 of word 0 are the block's, whatever ``channel`` is, and both
+read 1 while clk_dsp is in reset.
 
 Collisions
 ----------

@@ -129,12 +129,6 @@ Testbench weaknesses
     plan's margin at 77% is about 40 cycles a symbol, so a drop would take far
     more symbols than the time budget allows.
 
-``bench-reset-race``
-    A reset that lands between a twiddle write's last word and its execution
-    is not tested: the interface gives no status for it (the block answers
-    BUSY to a twiddle write there). Status reads and configuration writes are
-    swept over every edge around each reset in the reset runs.
-
 ``bench-coefficient-read-in-update``
     A coefficient read during an update cannot be made from the port, since
     the next request is taken only after the update's response.

@@ -189,13 +189,15 @@ eco2-metal-all-trial: build/eco2_metal_all/synth/$(TOP).v build/eco2_metal_all/f
 	    status=$$?; tail -30 build/eco2_metal_all/signoff.log; exit $$status
 
 # SPARE REPORT
-# The spares and revision cells of ECO 2's final layout against the plan's figures. The
-# halo is flow/settings.tcl's.
+# The spares and revision cells of a final layout (ECO 2's unless SPARE_DEF names another)
+# against the plan's figures. The halo is flow/settings.tcl's.
 ECO2_CLUSTERS := 41
 HALO := 1.0 0.27
 
+SPARE_DEF ?= $(ECO2)/final/$(TOP).def
+
 spare-report: $(ECO2_DB)
-	python3 scripts/spare_report.py --def $(ECO2)/final/$(TOP).def --lef $(CELL_LEFS) \
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --lef $(CELL_LEFS) \
 	    --mix $(ECO2_MIX) --clusters $(ECO2_CLUSTERS) --reach $(ECO2_REACH) \
 	    --full-channel "$(ECO2_FULL_CHANNEL)" --full-channel-reach $(ECO2_FULL_CHANNEL_REACH) \
 	    --ir-box "$(ECO2_IR_BOX)" --halo "$(HALO)"
