@@ -137,9 +137,10 @@ Layout ECO
 On release 1.4's final database (``build/eco2/final``):
 
 1. Patch: ECO 1's script (``flow/eco1.tcl``) with ECO 3's cones. Ten gates
-   added, three ends rewired, 14 cells swept, new cells placed and legalized
-   with every start cell locked, repair of new cells only (11 buffers),
-   incremental routes.
+   added, three ends rewired, and the enable of the arm gate's leaf copy
+   (``u_arm_gate/u_icg_leaf_1``, made by the clock tree step) with them, old
+   cones swept, new cells placed and legalized with every start cell locked,
+   repair of new cells only, incremental routes.
 2. Revision: the metal trial's script (``flow/eco2_metal.tcl``) moves the
    load of revision bit 8 from its low tie to its high tie and routes the two
    nets again.

@@ -573,9 +573,13 @@ def main():
                 used = int(name in gate_label)
                 handle.write("    " + tcl_list([free_name(name), new.instances[name]["cell"], name.rsplit("/", 1)[0], str(used)]) + "\n")
             handle.write("}\n")
+        # The clock tree step splits a clock gate by leaf into copies named NAME_leaf_K,
+        # and each copy's enable must follow the original's.
         handle.write("set eco_ends {\n")
         for name, pin, net in changed:
             handle.write("    " + tcl_list([name, pin, token(net)]) + "\n")
+            for copy in sorted(n for n in layout.instances if re.fullmatch(re.escape(name) + r"_leaf_\d+", n)):
+                handle.write("    " + tcl_list([copy, pin, token(net)]) + "\n")
         handle.write("}\n")
 
     counts = [
