@@ -643,10 +643,10 @@ outcome is as follows.
      - Outcome
    * - twiddle write while a channel is enabled, a symbol is being captured or
        the engine is busy
-     - ``BUSY``; nothing is written. The engine is busy until the last pair of
-       its symbol has left, also while ``bur_ready`` stalls the readout.
-       Twiddles are written at boot, with every channel disabled and the engine
-       idle.
+     - ``BUSY``; nothing is written. The engine is busy until its readout has
+       read the last pair of its symbol from memory, also while ``bur_ready``
+       stalls the readout. Twiddles are written at boot, with every channel
+       disabled and the engine idle.
    * - arm while a probe is armed or an update runs
      - ``BUSY``; the running probe or update goes on
    * - update while a probe is armed

@@ -41,7 +41,42 @@
  
      reg  [3:0]  state;
      reg  [2:0]  status;
-@@ -443,11 +443,13 @@
+@@ -284,14 +284,17 @@
+                                     state      <= STATE_TW_ISSUE;
+                                 end
+                             end
++                            // est_reset ends a probe or update and clears the
++                            // coefficients, so an arm or coefficient read that
++                            // meets it is ABORTED rather than BUSY or NO_DATA.
+                             OP_ARM: begin
+                                 is_update <= 1'b0;
+                                 if (~arm_value_ok)
+                                     status <= STATUS_BAD_VALUE;
+-                                else if (probe_armed | update_running)
+-                                    status <= STATUS_BUSY;
+                                 else if (est_reset)
+                                     status <= STATUS_ABORTED;
++                                else if (probe_armed | update_running)
++                                    status <= STATUS_BUSY;
+                                 else begin
+                                     status <= STATUS_OK;
+                                     state  <= STATE_EST_ISSUE;
+@@ -309,12 +312,12 @@
+                             OP_COEF: begin
+                                 if (~coef_value_ok)
+                                     status <= STATUS_BAD_VALUE;
++                                else if (est_reset)
++                                    status <= STATUS_ABORTED;
+                                 else if (update_running)
+                                     status <= STATUS_BUSY;
+                                 else if (~coef_valid)
+                                     status <= STATUS_NO_DATA;
+-                                else if (est_reset)
+-                                    status <= STATUS_ABORTED;
+                                 else begin
+                                     status          <= STATUS_OK;
+                                     response_length <= coef_pairs;
+@@ -443,11 +446,13 @@
      // TOGGLES
      // The twiddle toggle is kept through a reset of clk_ctl alone, because the
      // engine does not see that reset and keeps its acknowledge. A write caught

@@ -448,7 +448,15 @@ def main():
     os.makedirs(folder, exist_ok=True)
     flagged = {(name, pin) for name, pin, _ in changed}
     units = {name.split("/")[0] + "/" for name, _, _ in changed}
-    instances = {name.rsplit("/", 1)[0] for name, _, _ in changed}
+
+    # a clock gate's own instance is its wrapper, so the scope is the wrapper's owner
+    def owner(name):
+        parent = name.rsplit("/", 1)[0]
+        if new.instances[name]["cell"].startswith("ICG") and "/" in parent:
+            return parent.rsplit("/", 1)[0]
+        return parent
+
+    instances = {owner(name) for name, _, _ in changed}
 
     def in_scope(name):
         if args.proof_scope == "unit":
