@@ -65,3 +65,6 @@ r31_t3_eco2_review_fixes,eco 2 (trial; partial sign-off passes but goals without
 r32_release_1_4,sign-off (ECO 2 on release 1.3),func,28.8,0.0,8.2,,0,16069,41d5157
 r32_release_1_4,sign-off (ECO 2 on release 1.3),shift,4866.7,0.0,8.2,,0,16069,41d5157
 r32_metal_trial_minor_5,metal trial (not released; frozen base_layers and equiv pass),func,28.8,0.0,8.2,,,,41d5157
+r33_t1_eco3_first_layout,eco 3 (trial; router timing; partial sign-off: equiv fails on the arm gate's leaf copy),func,22.1,0.0,10.3,,,,trial
+r33_t2_eco3_leaf_copies,eco 3 (trial; router timing; partial sign-off passes frozen equiv rtl slack electrical),func,22.1,0.0,9.3,,,,trial
+r33_t3_eco3_coefficient_check,eco 3 (trial; router timing; partial sign-off: frozen figures for the goals),func,21.9,0.0,10.6,,,,trial
