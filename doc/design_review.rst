@@ -910,3 +910,71 @@ r31 and the release run).
        frozen check with ``base_layers`` found no change of cell, place or
        fill.
      - ``make eco2-metal-trial``
+
+ECO 3 review
+------------
+
+ECO 3 (resets against requests) was reviewed once from the requirements, the
+interface specification and the change alone: the RTL, testbench and model
+patches, the cone finder's new settings, the layout steps, the sign-off
+configuration and the documents. It found one fault of high severity in the
+RTL, one outside the change, test gaps and wording, all fixed before the
+release but DR-79, which stands open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-78
+     - A coefficient read checked while clk_est's reset register is high is
+       answered ``NO_DATA``, because the reset clears the coefficients' valid
+       bit and the check tests it first. An arm or read that meets the reset
+       while a probe is armed or an update runs gets ``BUSY``.
+     - high
+     - Fixed: the check tests ``est_reset`` before ``BUSY`` and ``NO_DATA``
+       for both opcodes.
+     - bench run ``reset_est`` (coefficient read sweep, ``NO_DATA`` at leads
+       0 to 7 on release 1.4's RTL)
+   * - DR-79
+     - When a captured symbol is handed to an idle engine, capture idle and
+       engine idle both read 1 for one clk_dsp cycle, so a twiddle write can
+       be answered ``OK`` and written under that symbol.
+     - high
+     - Open (``idle-handoff-window``): a fault of the base design, outside
+       this change, reproduced by a probe simulation.
+     - none in the testbench
+   * - DR-80
+     - The twiddle sweep never checks a write after the reset's release, and
+       no check reads the idle bits during a reset.
+     - medium
+     - Fixed where the ports reach it: a write held behind a status read at
+       33 release edges in each phase, and a status read built during the
+       reset. The cycle right after the release cannot be reached
+       (``bench-twiddle-release-cycle``).
+     - bench run ``reset_dsp``
+   * - DR-81
+     - A sweep can pass without hitting its window, and the arm sweep depends
+       on its order: once a record is an ended one, a false record equals a
+       legal one.
+     - medium
+     - Fixed: each sweep fails unless it sees both outcomes, and a record with
+       one averaged symbol is restored before each arm.
+     - bench runs ``reset_ctl``, ``reset_dsp``, ``reset_est``
+   * - DR-82
+     - The cone finder proved only the arm gate's wrapper, not the estimator
+       that owns it.
+     - low
+     - Fixed: a clock gate's owner instance is proved.
+     - ``make eco3-cones``
+   * - DR-83
+     - Documents: the engine is said busy until the last pair has left, but
+       it is idle once the readout has read the last pair from memory; the
+       fault table and goals paragraph were loose.
+     - low
+     - Fixed in the interface's Collisions table and the ECO 3 document.
+     - 
