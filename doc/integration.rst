@@ -480,7 +480,7 @@ is rebuilt from the final database by::
 
 which writes ``build/handoff/crossing_arrivals.rpt``. The plan holds every
 difference within 80 ps. That limit is judged by the own check
-``crossing-arrivals``, and the report gives the figures behind it. In run r32
-the 2,228 pairs differed by at most 62.2 ps at SS and 62.6 ps at FF, the
+``crossing-arrivals``, and the report gives the figures behind it. In run r34
+the 2,226 pairs differed by at most 62.2 ps at SS and 62.5 ps at FF, the
 readout handoff's pairs, whose capture registers are clocked ahead of their
 read registers by design.

@@ -68,6 +68,13 @@ ECO 1's and ECO 2's patches were rebuilt byte-identical. Ten cells, 15 swept,
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
 
+A whole ``make signoff`` of t2 in a clean clone was stopped after 24 checks
+had passed (lock, size, placement, structure, grid, crossings, design, frozen,
+equiv, bench, lvs, parasitics, electrical, slack, corners, coverage, macros,
+exceptions, constrained, clocks, sdc, routing, power, ir), once t3 had
+changed the RTL. DRC, gate-level runs, mutants and the own checks did not run
+on t2.
+
 t3: coefficient read and arm checked during rst_est_n
 -----------------------------------------------------
 

@@ -68,3 +68,5 @@ r32_metal_trial_minor_5,metal trial (not released; frozen base_layers and equiv 
 r33_t1_eco3_first_layout,eco 3 (trial; router timing; partial sign-off: equiv fails on the arm gate's leaf copy),func,22.1,0.0,10.3,,,,trial
 r33_t2_eco3_leaf_copies,eco 3 (trial; router timing; partial sign-off passes frozen equiv rtl slack electrical),func,22.1,0.0,9.3,,,,trial
 r33_t3_eco3_coefficient_check,eco 3 (trial; router timing; partial sign-off: frozen figures for the goals),func,21.9,0.0,10.6,,,,trial
+r34_release_1_5,sign-off (ECO 3 on release 1.4),func,28.6,0.0,7.1,,0,16070,431ee65
+r34_release_1_5,sign-off (ECO 3 on release 1.4),shift,4865.5,0.0,7.1,,0,16070,431ee65

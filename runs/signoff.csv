@@ -47,3 +47,19 @@ channelbill_eco2,setup_slack_ns,0.028762
 channelbill_eco2,synth_cells,80438
 channelbill_eco2,timed_endpoints,112868
 channelbill_eco2,wire_length_um,1.67263e+06
+channelbill_eco3,bench_four_channel_cycles,38056
+channelbill_eco3,bench_transform_cycles,6218
+channelbill_eco3,bench_update_cycles,4132
+channelbill_eco3,cell_area_um2,16069.8
+channelbill_eco3,core_area_um2,90878.9
+channelbill_eco3,die_area_um2,90878.9
+channelbill_eco3,excepted_endpoints,41160
+channelbill_eco3,exceptions,17
+channelbill_eco3,hold_slack_ns,0.007128
+channelbill_eco3,max_delays_ns,10.9766
+channelbill_eco3,period_ns,0.976562
+channelbill_eco3,power_mw,152.94
+channelbill_eco3,setup_slack_ns,0.028554
+channelbill_eco3,synth_cells,80191
+channelbill_eco3,timed_endpoints,112868
+channelbill_eco3,wire_length_um,1.67356e+06
