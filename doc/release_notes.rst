@@ -35,7 +35,7 @@ ECO 3's configuration gave::
 and all 14 of the project's own checks passed on ECO 3's layout. The release
 run (``signoff run signoff/channelbill_eco3.toml --release``), which releases
 1.2 to 1.4 had, was not made for release 1.5: it takes as long as the run
-above and would not have ended within the session that made the release. The
+above and would not have ended in the time left for the release. The
 recorded figures are committed, so that run can be made on this commit.
 
 Release 1.5 is signed off. ECO 3 added 38 cells by the frozen figure (the

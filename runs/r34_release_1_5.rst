@@ -26,7 +26,7 @@ scan chains, handoff paths, divider states, clock advance, macro clock slew,
 hold classes, spare report). The recorded figures were committed with this
 record. The release run (``signoff run signoff/channelbill_eco3.toml
 --release``) was not made: it takes as long as the sign-off above, and would
-not have ended within the session that made the release.
+not have ended in the time left for the release.
 
 ECO 3's figures
 ---------------
