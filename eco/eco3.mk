@@ -57,18 +57,21 @@ $(ECO3_SYNTH): $(ECO3_STAMPS)/synth
 ECO3_RENAMES := u_fft_engine/engine_idle$$_SDFF_PP1_=u_fft_engine/engine_idle$$_SDFF_PP0_
 ECO3_FREE := g_revision\[([0-9]+)\]\.u_revision/
 ECO3_LAYOUT_FREE := ^eco2_revision_([0-9]+)_(high|low)$$
+ECO3_SPARES := ^spare_
+ECO3_PROOF_SCOPE := instance
+ECO3_CONFLICTS := 5000000
 
 eco3-cones: $(ECO3)/cones/patch.tcl
 
 $(ECO3_STAMPS)/cones: $(ECO2_SYNTH) $(ECO2)/final/$(TOP).v $(ECO3_SYNTH) scripts/eco_cones.py FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(LIB_FILES) $(ECO3_FREE) $(ECO3_LAYOUT_FREE) $(ECO3_RENAMES) ^spare_ instance 5000000)
+	$(call stamp,$(filter-out FORCE,$^),$(LIB_FILES) $(ECO3_FREE) $(ECO3_LAYOUT_FREE) $(ECO3_RENAMES) $(ECO3_SPARES) $(ECO3_PROOF_SCOPE) $(ECO3_CONFLICTS))
 
 $(ECO3)/cones/patch.tcl: $(ECO3_STAMPS)/cones
 	@rm -rf $(ECO3)/cones && mkdir -p $(ECO3)/cones
 	python3 scripts/eco_cones.py --synthesized $(ECO2_SYNTH) --layout $(ECO2)/final/$(TOP).v \
 	    --new $(ECO3_SYNTH) --lib $(LIB_FILES) --prefix eco3 --free '$(ECO3_FREE)' \
-	    --layout-free '$(ECO3_LAYOUT_FREE)' --spares '^spare_' \
-	    --proof-scope instance --conflicts 5000000 \
+	    --layout-free '$(ECO3_LAYOUT_FREE)' --spares '$(ECO3_SPARES)' \
+	    --proof-scope $(ECO3_PROOF_SCOPE) --conflicts $(ECO3_CONFLICTS) \
 	    $(addprefix --rename ',$(addsuffix ',$(ECO3_RENAMES))) --tcl $@.new --report $(ECO3)/cones/cones.rpt
 	@mv $@.new $@
 
