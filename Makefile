@@ -176,6 +176,7 @@ include scripts/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 
 # FULL SIGN-OFF
 # Release 1.5 is release 1.2's database with ECO 1, 2 and 3. Every base stage from synthesis
