@@ -123,12 +123,14 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, path, cells, free=None, renames=(), spares=None):
+    def __init__(self, path, cells, free=None, renames=(), spares=None, renames_optional=False):
         self.instances, self.ports = read_netlist(path)
         if spares:
             self.instances = {name: inst for name, inst in self.instances.items()
                               if not re.search(spares, name)}
         for new_name, old_name in renames:
+            if renames_optional and new_name not in self.instances:
+                continue
             if new_name not in self.instances or old_name in self.instances:
                 sys.exit(f"eco_cones.py: cannot rename {new_name} to {old_name} in {path}")
             self.instances[old_name] = self.instances.pop(new_name)
@@ -362,9 +364,10 @@ def main():
     parser.add_argument("--free", help="instances of the new netlist whose outputs are taken as free inputs")
     parser.add_argument("--layout-free", help="the layout's instances that stand for the free ones")
     # Synthesis names a register by its reset value, so a register whose reset value
-    # changed comes back under another name.
+    # changed comes back under another name, in the new netlist and in later syntheses.
     parser.add_argument("--rename", action="append", default=[], metavar="NEW=OLD",
-                        help="a register of the new netlist that stands for the layout's register OLD")
+                        help="a register of the new netlist, and of the synthesized one where it "
+                             "holds that name, that stands for the layout's register OLD")
     parser.add_argument("--spares", help="cells of the layout that no synthesized netlist holds")
     parser.add_argument("--conflicts", type=int, default=200000, help="the SAT solver's conflict limit for each pair")
     # A unit with multipliers leaves their registers undecided, so such a unit is proved
@@ -383,7 +386,7 @@ def main():
             if direction == "output" and function and not cell["sequential"]:
                 cell["compiled"][pin] = compile_function(function)
 
-    synthesized = Design(args.synthesized, cells, args.free)
+    synthesized = Design(args.synthesized, cells, args.free, renames, renames_optional=True)
     layout = Design(args.layout, cells, args.layout_free, spares=args.spares)
     new = Design(args.new, cells, args.free, renames)
     free_cells = sorted(name for name in new.instances if new.is_free(name))
