@@ -1,3 +1,17 @@
+--- a/rtl/capture_channel.v
++++ b/rtl/capture_channel.v
+@@ -580,7 +580,10 @@
+ 
+     assign read_data = read_data_q;
+ 
+-    assign busy = (phase != IDLE) | sample_valid | weigh_valid | partial_valid | scaled_valid
++    // A start on its way in counts as well, at the input and in the beat register, so
++    // that capture idle falls at the edge where the channel takes a symbol's first beat.
++    assign busy = (beat_valid & beat_start & cfg_enable) | accept | (phase != IDLE)
++                | sample_valid | weigh_valid | partial_valid | scaled_valid
+                 | access_write | done_pending;
+ 
+ endmodule
 --- a/rtl/frontend.v
 +++ b/rtl/frontend.v
 @@ -464,11 +464,14 @@
