@@ -24,7 +24,13 @@
      asked = model.split_header(request_words[0])
      answer = model.split_header(response_words[0])
      if len(request_words) != 1 or len(response_words) != 2:
-@@ -501,7 +501,7 @@
+@@ -496,12 +496,12 @@
+             and all(answer[k] == asked[k] for k in ("opcode", "channel", "address", "tag"))
+             and answer["length"] == 1 and answer["status"] == model.STATUS["OK"]
+             and word & 0xFFFF == 0xCB04 and (word >> 16) & 0xFF == 1
+-            and (word >> 24) & 0xFF == 5 and word >> 32 == 0)
++            and (word >> 24) & 0xFF == 6 and word >> 32 == 0)
+ 
  
  def test_ident_request_and_response():
      assert model.OPCODE["ident"] == 8
@@ -33,3 +39,12 @@
      for channel, address, tag in ((0, 0, 0), (3, 0xFFFF, 255), (2, 0x1234, 0x5A), (1, 7, 1)):
          asked = model.ident_request(channel, address, tag)
          assert check_ident(asked, model.ident_response(asked)), (channel, address, tag)
+@@ -513,7 +513,7 @@
+     assert check_ident(asked, good)
+     for flip in (0, 15, 16, 24, 31, 32, 63):
+         assert not check_ident(asked, [good[0], good[1] ^ (1 << flip)]), flip
+-    assert not check_ident(asked, model.response(asked, "OK", [0x0000_0000_0401_CB04]))
++    assert not check_ident(asked, model.response(asked, "OK", [0x0000_0000_0501_CB04]))
+     assert not check_ident(asked, model.response(model.ident_request(2, 0, 0x5A), "OK",
+                                                  [model.IDENT_WORD]))
+     assert not check_ident(asked, model.response(asked, "BAD_OPCODE"))
