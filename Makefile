@@ -168,10 +168,10 @@ CHECK_DB := $(FINAL_DB)
 SPEF_FILE := $(BUILD)/final/$(TOP).spef
 include scripts/checks.mk
 
-# The hand-off views are release 1.5's, from ECO 3's final database. An earlier release's
-# come from make handoff FINAL_DIR=build/eco2/final HANDOFF=build/handoff_1.4 (or eco1 for
-# 1.3, flow for 1.2).
-FINAL_DIR ?= build/eco3/final
+# The hand-off views are release 1.6's, from ECO 4's final database. An earlier release's
+# come from make handoff FINAL_DIR=build/eco3/final HANDOFF=build/handoff_1.5 (eco2 for 1.4,
+# eco1 for 1.3, flow for 1.2).
+FINAL_DIR ?= build/eco4/final
 include scripts/handoff.mk
 include eco/eco1.mk
 include eco/eco2.mk
@@ -179,9 +179,9 @@ include eco/eco3.mk
 include eco/eco4.mk
 
 # FULL SIGN-OFF
-# Release 1.5 is release 1.2's database with ECO 1, 2 and 3. Every base stage from synthesis
-# to the GDS, then the three ECOs, then the sign-off command on ECO 3's configuration, which
-# writes its figures to runs/signoff.csv for the record check, and the own checks on ECO 3's
+# Release 1.6 is release 1.2's database with ECOs 1 to 4. Every base stage from synthesis
+# to the GDS, then the four ECOs, then the sign-off command on ECO 4's configuration, which
+# writes its figures to runs/signoff.csv for the record check, and the own checks on ECO 4's
 # layout. Both run to the end, so that a miss in one does not hide the other. Four jobs
 # keep the run within the memory of the machine.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -195,8 +195,13 @@ define signoff_run
 	exit $$status
 endef
 
-signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO3)/final/$(TOP).png
-	@sha256sum $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def $(ECO2)/final/$(TOP).def
+signoff: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO4_GDS) $(ECO4)/final/$(TOP).png
+	@sha256sum $(BUILD)/final/$(TOP).def $(ECO1)/final/$(TOP).def $(ECO2)/final/$(TOP).def \
+	    $(ECO3)/final/$(TOP).def
+	$(call signoff_run,$(TOP)_eco4,$(ECO4)/signoff,eco4-own-checks)
+
+# Release 1.5 as it was signed off: ECO 3's configuration and the own checks on its layout.
+signoff-eco3: $(FINAL_GDS) $(ECO1_GDS) $(ECO2_GDS) $(ECO3_GDS) $(ECO3)/final/$(TOP).png
 	$(call signoff_run,$(TOP)_eco3,$(ECO3)/signoff,eco3-own-checks)
 
 # Release 1.4 as it was signed off: ECO 2's configuration and the own checks on its layout.
@@ -295,9 +300,9 @@ model-check:
 spare-cases:
 	bash tests/cases/spares/run_cases.sh
 
-# CI judges release 1.5's patched copy. The function checks of the earlier releases'
-# copies (function, eco1-function, eco2-function) are left to be run by hand.
-ci: model-check eco3-function-ci spare-cases ci-flow early
+# CI judges release 1.6's patched copy. The function checks of the earlier releases'
+# copies (function, eco1-function, eco2-function, eco3-function) are left to be run by hand.
+ci: model-check eco4-function-ci spare-cases ci-flow early
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(PLACE_DB)
