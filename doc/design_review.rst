@@ -918,8 +918,8 @@ ECO 3 (resets against requests) was reviewed once from the requirements, the
 interface specification and the change alone: the RTL, testbench and model
 patches, the cone finder's new settings, the layout steps, the sign-off
 configuration and the documents. It found one fault of high severity in the
-RTL, one outside the change, test gaps and wording, all fixed before the
-release but DR-79, which stands open.
+RTL, one outside the change, test gaps and wording. All were fixed before the
+release but DR-79, which release 1.6 mends (ECO 4 review below).
 
 .. list-table::
    :header-rows: 1
@@ -945,9 +945,9 @@ release but DR-79, which stands open.
        engine idle both read 1 for one clk_dsp cycle, so a twiddle write can
        be answered ``OK`` and written under that symbol.
      - high
-     - Open (``idle-handoff-window``): a fault of the base design, outside
-       this change, reproduced by a probe simulation.
-     - none in the testbench
+     - Fixed in release 1.6 by ECO 4: capture idle stays 0 while the
+       announcement waits for the engine.
+     - bench run ``packets`` (hand-over sweep, release 1.6)
    * - DR-80
      - The twiddle sweep never checks a write after the reset's release, and
        no check reads the idle bits during a reset.
@@ -978,3 +978,73 @@ release but DR-79, which stands open.
      - low
      - Fixed in the interface's Collisions table and the ECO 3 document.
      - 
+
+ECO 4 review
+------------
+
+ECO 4 (hand-over of a captured symbol) was reviewed once from the
+requirements, the interface specification and the change alone: the RTL
+patch, the testbench sweep and the documents. The reviewer traced every
+clk_dsp edge from the start beat at the FIFO's output to the readout's last
+read and found each covered by one of the twiddle check's three terms, no busy
+term that can stay high, and no other hand-over that a request check can
+reach. The findings were in the documents and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-84
+     - Other documents still said that the hand-over fault was open and not
+       mended, and the release notes had no section for release 1.6.
+     - medium
+     - Fixed: DR-79 is closed, and the README and release notes describe
+       release 1.6.
+     -
+   * - DR-85
+     - The sweep places its writes and reads on one grid through two
+       latencies that the RTL shows and the interface does not give. If
+       that alignment were off by one clk_ctl period, another write could be
+       taken as the one at the hand-over.
+     - medium
+     - Open (``bench-handover-guard``). A calibration at the ports, with a
+       write and a read on the same grid at the engine's end of work, would
+       close it.
+     - bench run ``packets``
+   * - DR-86
+     - The write symbols do not check that the engine is idle at the
+       hand-over. A previous readout still running would make every write
+       ``BUSY`` in both releases.
+     - low
+     - Open (``bench-handover-guard``). The read symbols check it, and on
+       release 1.5's RTL the sweep fails at the write at the hand-over.
+     - bench run ``packets``
+   * - DR-87
+     - The search for the idle beats that put the last beat in a quarter
+       ends without a message if none fits.
+     - low
+     - None needed: the placement is then off, and the check of the last
+       beat's cycle fails the run.
+     - bench run ``packets``
+   * - DR-88
+     - A start beat that is refused or meets a flush drops capture idle for
+       one cycle though no symbol is taken, and the interface's new sentence
+       on the idle bits was absolute.
+     - low
+     - The one-cycle drop stands, since a channel must then be enabled and
+       the twiddle check is already ``BUSY``. The interface now says the bits
+       cover a symbol from its accepted first beat until its last pair is
+       read, or until it is cut, flushed or ended by a reset.
+     -
+   * - DR-89
+     - The ECO 4 document gave wrong line counts for two patches and
+       described the start window three times.
+     - low
+     - Fixed: counts from the patches, and the start window once in the
+       fault table and once as an open row.
+     -

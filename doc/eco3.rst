@@ -243,12 +243,11 @@ trials instead.
 Building
 --------
 
-- ``make signoff``: release 1.2's database from synthesis, ECO 1, ECO 2,
-  ECO 3, the sign-off command on ``channelbill_eco3`` and the own checks on
-  ECO 3's layout, the spare report among them.
-- ``make signoff-eco2``, ``signoff-eco1``, ``signoff-base``: releases 1.4, 1.3
-  and 1.2 as they were signed off.
+- ``make signoff-eco3``: release 1.2's database from synthesis, ECOs 1 to 3,
+  the sign-off command on ``channelbill_eco3`` and the own checks on ECO 3's
+  layout, the spare report among them. ``make signoff`` builds release 1.6
+  (the ECO 4 document).
 - ``make eco3-source``, ``eco3-synth``, ``eco3-cones``, ``eco3-layout``,
   ``eco3-own-checks``: the ECO step by step.
-- ``make eco3-function``: the function checks of ECO 3's patched copy (CI runs
-  ``eco3-function-ci``, without coverage and mutants).
+- ``make eco3-function``: the function checks of ECO 3's patched copy, run by
+  hand.

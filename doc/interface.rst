@@ -427,7 +427,7 @@ Opcode 8 lets software tell this block and its revision apart before it loads
 the twiddle table. Its response carries one data word. The block code is the
 same in every release, and the revision fields give the release.
 
-.. list-table:: Identification word, release 1.5
+.. list-table:: Identification word, release 1.6
    :header-rows: 1
 
    * - Bits
@@ -441,7 +441,7 @@ same in every release, and the revision fields give the release.
      - 1
    * - 31:24
      - minor revision
-     - 5
+     - 6
    * - 63:32
      - reserved
      - 0
@@ -473,6 +473,10 @@ driven by tie cells that a metal change can reconnect.
      - 1
      - 5
      - all-layer ECO (resets against requests)
+   * - 1.6
+     - 1
+     - 6
+     - all-layer ECO (hand-over of a captured symbol)
 
 Opcode 8 is answered like any other request. It takes its turn in the request
 order, and the rules on packet framing and on a reset of clk_ctl alone apply to
@@ -589,7 +593,8 @@ Status
      - symbols captured on ``channel``
    * - 0
      - 32
-     - capture idle: no channel is capturing a symbol
+     - capture idle: no channel is capturing a symbol or handing one to the
+       engine
    * - 0
      - 33
      - engine idle
@@ -628,7 +633,9 @@ Status
      - offset valid
 
 Bits 32 and 33 of word 0 are the block's, whatever ``channel`` is, and both
-read 1 while clk_dsp is in reset.
+read 1 while clk_dsp is in reset. Once a channel accepts a symbol's first
+beat, at least one of them reads 0 until the readout has read the symbol's last
+pair from memory, or until the symbol is cut, flushed or ended by a reset.
 
 Collisions
 ----------
