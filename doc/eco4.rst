@@ -193,10 +193,10 @@ and outline, with the swept cells under ``except``.
      - no start cell moves
    * - ``nets_rerouted``
      - at most 880
-     - trial t1 of run r35 read 799, because the detailed router reopens the
+     - trial t2 of run r35 read 799, because the detailed router reopens the
        nets in the regions around the new cells, as in ECO 3; 10% more
 
-A first bound of 660, from ECO 3's rework per patch cell, failed in trial t1,
+A first bound of 660, from ECO 3's rework per patch cell, failed in trial t2,
 so ``nets_rerouted`` rests on that trial.
 
 Building

@@ -70,3 +70,5 @@ r33_t2_eco3_leaf_copies,eco 3 (trial; router timing; partial sign-off passes fro
 r33_t3_eco3_coefficient_check,eco 3 (trial; router timing; partial sign-off: frozen figures for the goals),func,21.9,0.0,10.6,,,,trial
 r34_release_1_5,sign-off (ECO 3 on release 1.4),func,28.6,0.0,7.1,,0,16070,431ee65
 r34_release_1_5,sign-off (ECO 3 on release 1.4),shift,4865.5,0.0,7.1,,0,16070,431ee65
+r35_t1_eco4_handover,eco 4 (trial; router timing; hand-over mend alone; not signed off),func,21.5,0.0,10.6,,,,trial
+r35_t2_eco4_start_window,eco 4 (trial; router timing; partial sign-off: frozen figures for the goals),func,22.1,0.0,10.5,,,,trial
