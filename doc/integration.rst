@@ -303,7 +303,7 @@ its domain's balanced share, the bound that the plan derives. The chain file
 of a build lies beside its clock-tree database
 (``build/flow/cts/scan_chains.txt``).
 
-The 41 spare flops of releases 1.4 and 1.5 (``spare_*_sdfh_0``) are on no chain, and
+The 41 spare flops of releases 1.4 to 1.6 (``spare_*_sdfh_0``) are on no chain, and
 their clock, scan enable, scan input and data pins are tied low. A chip timer
 reports their clock pins as unclocked; the block's own read-back of its SDC
 leaves out exactly that finding. A metal change that uses a spare flop also
@@ -326,16 +326,16 @@ The shift procedure is:
 Views
 -----
 
-``make handoff`` writes every view of release 1.5 into ``build/handoff/`` from
-ECO 3's final database that ``make signoff`` leaves in
-``build/eco3/final/``, and reads each one back. It does not run the layout,
+``make handoff`` writes every view of release 1.6 into ``build/handoff/`` from
+ECO 4's final database that ``make signoff`` leaves in
+``build/eco4/final/``, and reads each one back. It does not run the layout,
 and it stops with a message when the final files are missing. The views are
 not kept in the repository. Release 1.3 has release 1.2's outline, pins, pin
 order, clock trees and placement; ECO 1 adds cells named ``eco1_cell_*`` and
 nets named ``eco1_net_*`` beside the packet port, so a chip built around release
-1.2 keeps its floorplan and pin plan with 1.3's views. Releases 1.4 and 1.5
+1.2 keeps its floorplan and pin plan with 1.3's views. Releases 1.4 to 1.6
 keep them too: ECO 2 adds the revision cells and spare cells in free sites, and
-ECO 3 adds cells named ``eco3_cell_*``. Software tells the releases apart by
+ECOs 3 and 4 add cells named ``eco3_cell_*`` and ``eco4_cell_*``. Software tells the releases apart by
 opcode 8 (interface, Identification), which release 1.2 answers
 ``BAD_OPCODE``.
 

@@ -12,9 +12,12 @@ ECO on release 1.2's routed database; its flow, cone count and goals are given
 in the ECO 1 document (``doc/eco1.rst``). Release 1.4 adds revision cells and
 spare cells for changes in metal only, as an ECO on release 1.3's database;
 the spares' count, mix and places are derived in the ECO 2 document
-(``doc/eco2.rst``). Release 1.5 mends three faults where a reset of one domain
+(``doc/eco2.rst``). Release 1.5 mends four faults where a reset of one domain
 meets a request from another, as an ECO on release 1.4's database (the ECO 3
-document, ``doc/eco3.rst``).
+document, ``doc/eco3.rst``). Release 1.6 keeps the status idle bits from
+leaving a captured symbol uncovered while it passes from the front end to the
+engine, as an ECO on release 1.5's database (the ECO 4 document,
+``doc/eco4.rst``).
 
 Units and data flow
 -------------------
