@@ -63,3 +63,19 @@ channelbill_eco3,setup_slack_ns,0.028554
 channelbill_eco3,synth_cells,80191
 channelbill_eco3,timed_endpoints,112868
 channelbill_eco3,wire_length_um,1.67356e+06
+channelbill_eco4,bench_four_channel_cycles,38056
+channelbill_eco4,bench_transform_cycles,6218
+channelbill_eco4,bench_update_cycles,4132
+channelbill_eco4,cell_area_um2,16072.2
+channelbill_eco4,core_area_um2,90878.9
+channelbill_eco4,die_area_um2,90878.9
+channelbill_eco4,excepted_endpoints,41160
+channelbill_eco4,exceptions,17
+channelbill_eco4,hold_slack_ns,0.007068
+channelbill_eco4,max_delays_ns,10.9766
+channelbill_eco4,period_ns,0.976562
+channelbill_eco4,power_mw,152.946
+channelbill_eco4,setup_slack_ns,0.028575
+channelbill_eco4,synth_cells,80081
+channelbill_eco4,timed_endpoints,112868
+channelbill_eco4,wire_length_um,1.67502e+06
