@@ -154,8 +154,10 @@ On release 1.5's final database (``build/eco3/final``):
    and legalized with every start cell locked, and incremental routes. The new
    cone gathers the four channels' busy terms, the FIFO's start beat and the
    enables into one register, and read 233 ps short at SS after placement.
-   Repair of new cells only (18 buffers, the new gates resized) brought it to
-   +10 ps by the router's timer.
+   Repair of new cells only rebuilt part of the new logic (21 cells in the
+   end) and added 19 buffers, which brought it to +10 ps by the router's
+   timer. With the high tie of revision bit 9, which gets a net, the frozen
+   figure counts 41 cells added.
 2. Revision: the metal trial's script (``flow/eco2_metal.tcl``) moves the load
    of revision bit 8 to its low tie and that of bit 9 to its high tie, and
    routes the nets again.

@@ -4,99 +4,85 @@ Channelbill-USP release notes
 What the release holds
 ----------------------
 
-Release 1.5 is release 1.4 with ECO 3, which mends four faults where a reset
-of one domain meets a request that crosses to another clock (``doc/eco3.rst``).
-It answers minor revision 5 (``doc/interface.rst``, Identification). The ECO
-was made on release 1.4's routed database with the placement, clock trees and
-pins held. Release 1.5 is commit 431ee65; its later commits add the review, two open
-rows, the recorded figures, run records and documents. The repository keeps release 1.2's RTL, testbench,
-constraints and layout scripts unchanged, and ECO 1's and ECO 2's patches and
-layout scripts. Each release is rebuilt from the commit::
+Release 1.6 is release 1.5 with ECO 4, which closes a window of one clk_dsp
+cycle in which a symbol handed from the front end to an idle engine was
+covered by no busy indication, so that a twiddle write checked then was
+written under it (``doc/eco4.rst``). It answers minor revision 6
+(``doc/interface.rst``, Identification). The ECO was made on release 1.5's
+routed database with the placement, clock trees and pins held. Release 1.6 is
+commit ae4361f; its later commits add the review, open rows, the recorded
+figures, run records and documents. The repository keeps release 1.2's RTL,
+testbench, constraints and layout scripts unchanged, and the patches and
+layout scripts of ECOs 1 to 3. Each release is rebuilt from the commit::
 
-    make signoff        # release 1.2's database, ECO 1, 2 and 3, sign-off of channelbill_eco3, own checks on its layout
+    make signoff        # release 1.2's database, ECOs 1 to 4, sign-off of channelbill_eco4, own checks on its layout
+    make signoff-eco3   # release 1.5's sign-off as it was: channelbill_eco3 and the own checks on its layout
     make signoff-eco2   # release 1.4's sign-off as it was: channelbill_eco2 and the own checks on its layout
     make signoff-eco1   # release 1.3's sign-off as it was: channelbill_eco1 and the own checks on its layout
     make signoff-base   # release 1.2's sign-off as it was: channelbill and the own checks on its database
-    make handoff        # release 1.5's GDS, LEF, timing models, netlists, SPEF and SDC, each read back
+    make handoff        # release 1.6's GDS, LEF, timing models, netlists, SPEF and SDC, each read back
 
 ``doc/integration.rst`` lists every view with its corner, mode and target.
 
 Sign-off verdict
 ----------------
 
-Commit 431ee65 was rebuilt by one ``make signoff`` from a clean checkout with
-an empty build folder and an empty HOME (run r34, 111 minutes). The final DEFs
-of releases 1.2, 1.3 and 1.4 in that build are byte-identical to run r32's, so
+Commit ae4361f was rebuilt by one ``make signoff`` from a clean checkout with
+an empty build folder and an empty HOME (run r36, 149 minutes). The final DEFs
+of releases 1.2 to 1.5 in that build are byte-identical to run r34's, so
 their verdicts stand for the ECO's start database. The sign-off command on
-ECO 3's configuration gave::
+ECO 4's configuration gave::
 
-    SIGNOFF PASS channelbill_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS channelbill_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and all 14 of the project's own checks passed on ECO 3's layout. The release
-run (``signoff run signoff/channelbill_eco3.toml --release``), which releases
-1.2 to 1.4 had, was not made for release 1.5: it takes as long as the run
-above and would not have ended in the time left for the release. The
-recorded figures are committed, so that run can be made on this commit.
+and all 14 of the project's own checks passed on ECO 4's layout.
+The release run (``signoff run signoff/channelbill_eco4.toml --release``) is
+not recorded for release 1.6; the recorded figures are committed, so that run
+can be made on this commit.
 
-Release 1.5 is signed off. ECO 3 added 38 cells by the frozen figure (the
-patch of 24, 13 repair buffers and the high tie of revision bit 8), swept 32,
-resized and moved no start cell and routed 842 nets again, within its goals
-(73, 48, 0, 0, 930). Setup is +28.6 ps at SS and hold +7.1 ps at FF in both
-modes (+8.2 ps in release 1.4, the same readout handoff pair). Every other
-figure that release 1.4 closed reads as it did or within 1.1 ps: clk_dsp
-insertion 344.9 ps, skew 55.1 / 45.2 / 26.8 ps, crossing arrivals at most
-62.2 ps at SS and 62.5 ps at FF, macro advance 14.3 to 49.4 ps at SS and 6.1
-ps and up at FF, macro clock slew at most 47.6 ps at TT, IR drop 2.28% on VDD
-and 1.84% on VSS, power 152.9 mW, hold cells 5,474, 0 DRC and routing
-violations, 12 of 12 bench runs with line and branch coverage of 98.3% and
-97.5%, and 24 of 24 gate-level runs. ``make handoff`` and ``make crossing-report``
-built and read back every view on that build (2,226 crossing pairs, none over
-80 ps; the SDC read-backs count 41 unclocked spare flops, as intended).
+Release 1.6 is signed off. ECO 4 added 41 cells by the frozen figure (the
+patch of 17, which repair partly rebuilt into 21 cells, 19 repair buffers and
+the high tie of revision bit 9), swept 13, resized and moved no start cell and
+routed 799 nets again, within its goals (53, 34, 0, 0, 880). Setup is +28.6
+ps at SS and hold +7.1 ps at FF in both modes, as in release 1.5. Every other
+figure that release 1.5 closed reads as it did or within 0.3 ps: clk_dsp
+insertion 345.0 ps, skew 55.3 / 45.2 / 26.5 ps, crossing arrivals at most
+62.2 ps at SS and 62.5 ps at FF, macro advance 14.3 to 49.4 ps at SS (15 of
+24 in the plan's window) and 6.1 ps and up at FF, macro clock slew at most
+47.6 ps at TT, IR drop 2.28% on VDD and 1.84% on VSS, power 152.9 mW, hold
+cells 5,474, 0 DRC and routing violations, 12 of 12 bench runs with line and
+branch coverage of 98.3% and 97.5%, mutants 93.3% and 90.0%, and 24 of 24
+gate-level runs. ``make handoff`` and ``make crossing-report`` built and read
+back every view of ECO 4's layout (2,230 crossing pairs, none over 80 ps; the
+SDC read-backs count 41 unclocked spare flops, as intended).
 
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its figure and cause. None
-of them fails a check of the sign-off command or an own check; each is a
-fault found outside the testbench and not mended in this release, an aim of
-the plan beyond its checks, a limit of the hand-off views or a testbench
-weakness.
-
-Function
-~~~~~~~~
-
-``idle-handoff-window``
-    When a captured symbol is handed from the front end to an idle engine,
-    capture idle and engine idle both read 1 for one clk_dsp cycle while the
-    symbol waits in the engine's queue. A probe simulation of release 1.5's
-    RTL, outside the testbench, showed a twiddle write checked at the end of
-    that cycle answered ``OK`` with every channel disabled and written under
-    the symbol, whose 2,048 pairs then came out wrong, and a status read
-    reporting both bits 1. With an asynchronous fe_clk one hand-over in four
-    meets a clk_ctl edge. Software that loads the table only at boot, as the
-    interface's Collisions table describes, never meets it. It is not mended
-    in release 1.5, whose change is limited to the reset faults.
+of them fails a check of the sign-off command or an own check; each is an
+aim of the plan beyond its checks, a limit of the hand-off views or a
+testbench weakness.
 
 Layout
 ~~~~~~
 
 ``clock-insertion-aim``
-    The clk_dsp insertion is 344.9 ps at SS (runs r28, r30 and r32): inside the 350 ps
-    limit by 5.1 ps, and 4.9 ps over the 340 ps that the clock arrival plan
-    aims at so that a release keeps margin against routing. The latest path
-    runs through a zigzag of the builder's tree, an upper net
-    (``clknet_2_0_0_clk_dsp``) of 339 to 348 um whose route and coupling moved
-    its wire delay by 5 ps between trials
-    (run r27). The macro taps load the upper nets, and a trunk rule of double
+    The clk_dsp insertion is 345.0 ps at SS (run r36; 344.9 ps in runs r28 to
+    r34): inside the 350 ps limit by 5.0 ps, and 5.0 ps over the 340 ps that
+    the clock arrival plan aims at so that a release keeps margin against
+    routing. The latest path runs through a zigzag of the builder's tree, an
+    upper net (``clknet_2_0_0_clk_dsp``) of 339 to 348 um whose route and
+    coupling moved its wire delay by 5 ps between trials (run r27). The macro taps load the upper nets, and a trunk rule of double
     width and spacing made the figure worse (371.7 ps).
 
 ``clock-advance``
-    Seven of the 24 macros are clocked less than the plan's 30 ps ahead of
+    Six of the 24 macros are clocked less than the plan's 30 ps ahead of
     their driving registers at SS and three more than 40 ps (14.3 to 49.4 ps
-    at SS, 14 in the window; run r34, 49.3 ps in runs r30 and r32): the two capture_c3_b0 macros at 14.3
-    and 17.5 ps, whose latest reaching tap stands beside their pins in the
-    top row, five others 0.4 to 6.2 ps short, and three 3.3 to 9.3 ps over.
-    Every macro is ahead at FF (6.1 ps and up). The advance moves by up to
+    at SS, 15 in the window; run r36, 14 in run r34): the two capture_c3_b0
+    macros at 14.3 and 17.5 ps, whose latest reaching tap stands beside their
+    pins in the top row, four others 2.4 to 6.2 ps short, and three 3.2 to 9.4
+    ps over. Every macro is ahead at FF (6.1 ps and up). The advance moves by up to
     17 ps between the tree's estimate and the routes, and the ECO's trim by
     pin buffer size takes back part of it.
 
@@ -135,6 +121,25 @@ Hand-off views
 
 Testbench weaknesses
 ~~~~~~~~~~~~~~~~~~~~
+
+``bench-handover-guard``
+    The hand-over sweep in the ``packets`` run places its checks by two
+    latencies that the RTL shows and the interface does not give: status word
+    0 carries the idle bits of the clk_ctl edge that puts its header on the
+    port, and a write answered ``BUSY`` puts its header there two clk_ctl
+    edges after its check. A change of that gap alone would shift every write
+    by four clk_dsp cycles, which most likely fails the sweep but could name
+    another write and pass. The sweep uses one channel and one fe_clk period,
+    only its read symbols check that the engine is idle, and its closing write
+    loads the table's own words.
+
+``bench-start-window``
+    The start window that release 1.6 also closes (capture idle fell two
+    clk_dsp cycles after a channel took a start beat) has no sweep in the
+    testbench. No request check can meet it, since the channel must be
+    enabled to take the beat, and a status read sees only a latency that the
+    interface does not bound. A probe simulation outside the testbench shows
+    it, and shows it closed in release 1.6.
 
 ``bench-steady-state``
     The 77% bur_ready share is shown over six symbols at one channel only; the
@@ -197,13 +202,14 @@ Thin margins
 These pass and stand in no list, but a chip integrator should know them.
 
 - Hold at FF in both modes is +7.1 ps on the readout handoff
-  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, run r34; +8.2 ps in
-  release 1.4 and +8.3 ps in release 1.2), the worst hold path of the block.
-  The capture registers lead their read bits by 7.9 to 62.5 ps at FF, with no
+  (``u_readout/pair_tag[13]`` into ``capture_tag[13]``, runs r34 and r36;
+  +8.2 ps in release 1.4 and +8.3 ps in release 1.2), the worst hold path of
+  the block. The capture registers lead their read bits by 7.8 to 62.5 ps at
+  FF, with no
   cell between. The pair lies
   inside the block, so no chip timing reaches it, but it is the first path
   that on-chip variation beyond sign-off's 10 ps hold uncertainty would break.
-- The clk_dsp insertion is 5.1 ps inside its 350 ps limit (see
+- The clk_dsp insertion is 5.0 ps inside its 350 ps limit (see
   ``clock-insertion-aim`` above).
 - Hold at FF into the macro inputs is +16.3 ps (release 1.1: +18.6 ps), and
   two macros keep only 6.1 and 10.2 ps of clock advance at FF
@@ -220,8 +226,82 @@ These pass and stand in no list, but a chip integrator should know them.
 - Power and IR drop rest on the workload run's activity averaged over the
   whole run and on the limits' power per macro, so they are estimates.
 
-What changed from release 1.4
+What changed from release 1.5
 -----------------------------
+
+ECO 4, twiddle writes at the hand-over
+    Capture idle stays 0 while the front end's announcement of a captured
+    symbol waits for the engine to count it. A twiddle write checked in the
+    cycle of a hand-over to an idle engine is answered ``BUSY`` and nothing
+    is written. It had been answered ``OK`` and written under the symbol,
+    whose 2,048 pairs then came out wrong, when the cycle ended at a clk_ctl
+    edge (one position in four of the last beat with an asynchronous fe_clk).
+    Status word 0 no longer reads both idle bits 1 there.
+
+ECO 4, the start of a symbol
+    A start beat at a channel's input while the channel is enabled, and one
+    that it accepts, count in its busy, so capture idle falls at the edge where
+    the channel takes the symbol's first beat instead of two cycles later. No
+    request check could meet that window, since the channel is enabled then.
+
+How it was made
+    The patched RTL was synthesized with the base settings, and the cone
+    finder gave one changed register input (capture idle) and a patch of 17
+    cells, which ECO 1's script put into release 1.5's final database with
+    every start cell locked, sweeping 13 gates of the old cone; repair
+    rebuilt part of the new logic (21 cells) and added 19 buffers. The metal trial's script then moved revision bit 8 to its low
+    tie and bit 9 to its high tie. No start cell moved, and no spare cell was
+    used.
+
+Testbench and model
+    The ``packets`` run sweeps twelve twiddle writes and eight status reads
+    across the hand-over, with the last beat in each quarter of the clk_ctl
+    period. It fails on release 1.5's RTL at the write checked at the end of
+    the hand-over cycle and passes with the mend, and it fails unless it meets
+    that cycle and sees both outcomes. The testbench and model expect minor
+    revision 6.
+
+Review
+    The change was reviewed once from the requirements, the interface and the
+    change alone (``doc/design_review.rst``, DR-84 to DR-89). The documents
+    were brought in line; two weaknesses of the sweep stand open
+    (``bench-handover-guard``).
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 431ee65, the start database of release 1.6. It was
+rebuilt by one ``make signoff`` from a clean checkout with
+an empty build folder and an empty HOME (run r34, 111 minutes). The final DEFs
+of releases 1.2, 1.3 and 1.4 in that build are byte-identical to run r32's, so
+their verdicts stand for the ECO's start database. The sign-off command on
+ECO 3's configuration gave::
+
+    SIGNOFF PASS channelbill_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and all 14 of the project's own checks passed on ECO 3's layout. The release
+run (``signoff run signoff/channelbill_eco3.toml --release``), which releases
+1.2 to 1.4 had, was not made for release 1.5: it takes as long as the run
+above and would not have ended in the time left for the release. The
+recorded figures are committed, so that run can be made on this commit.
+
+Release 1.5 is signed off. ECO 3 added 38 cells by the frozen figure (the
+patch of 24, 13 repair buffers and the high tie of revision bit 8), swept 32,
+resized and moved no start cell and routed 842 nets again, within its goals
+(73, 48, 0, 0, 930). Setup is +28.6 ps at SS and hold +7.1 ps at FF in both
+modes (+8.2 ps in release 1.4, the same readout handoff pair). Every other
+figure that release 1.4 closed reads as it did or within 1.1 ps: clk_dsp
+insertion 344.9 ps, skew 55.1 / 45.2 / 26.8 ps, crossing arrivals at most
+62.2 ps at SS and 62.5 ps at FF, macro advance 14.3 to 49.4 ps at SS and 6.1
+ps and up at FF, macro clock slew at most 47.6 ps at TT, IR drop 2.28% on VDD
+and 1.84% on VSS, power 152.9 mW, hold cells 5,474, 0 DRC and routing
+violations, 12 of 12 bench runs with line and branch coverage of 98.3% and
+97.5%, and 24 of 24 gate-level runs. ``make handoff`` and ``make crossing-report``
+built and read back every view on that build (2,226 crossing pairs, none over
+80 ps; the SDC read-backs count 41 unclocked spare flops, as intended).
+
+What changed from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ECO 3, twiddle writes and rst_ctl_n
     The twiddle toggle no longer moves at the clk_ctl edge where
@@ -258,7 +338,7 @@ Review
     The change was reviewed once from the requirements, the interface and the
     change alone (``doc/design_review.rst``, DR-78 to DR-83). The coefficient
     read's check was mended, and a fault of the base design was found and
-    left open (``idle-handoff-window``).
+    left open; release 1.6 mends it.
 
 Release 1.4
 -----------

@@ -62,7 +62,8 @@ With the start beat at the channel's input and in its beat register counted
 in its busy, the cone held 17 cells (13 gates, 4 inverters). The new cone
 gathers the four channels' terms, the FIFO's start beat and the enables into
 capture idle, and read -233 ps at SS after placement; repair of the new cells
-(18 buffers, the new gates resized) brought it to +10 ps. A partial sign-off
+(part of the new logic rebuilt into 21 cells, 19 buffers) brought it to +10
+ps. A partial sign-off
 gave::
 
     PASS  frozen       6 of 6 items passed, 245 s

@@ -72,3 +72,5 @@ r34_release_1_5,sign-off (ECO 3 on release 1.4),func,28.6,0.0,7.1,,0,16070,431ee
 r34_release_1_5,sign-off (ECO 3 on release 1.4),shift,4865.5,0.0,7.1,,0,16070,431ee65
 r35_t1_eco4_handover,eco 4 (trial; router timing; hand-over mend alone; not signed off),func,21.5,0.0,10.6,,,,trial
 r35_t2_eco4_start_window,eco 4 (trial; router timing; partial sign-off: frozen figures for the goals),func,22.1,0.0,10.5,,,,trial
+r36_release_1_6,sign-off (ECO 4 on release 1.5),func,28.6,0.0,7.1,,0,16072,ae4361f
+r36_release_1_6,sign-off (ECO 4 on release 1.5),shift,4867.9,0.0,7.1,,0,16072,ae4361f
