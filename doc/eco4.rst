@@ -55,10 +55,11 @@ which a symbol was in flight with every channel disabled and both idle bits 1.
        until the readout has read the last pair
      - none
 
-The probe found no window in the estimator's checks. An arm is refused while
-a probe is armed or an update runs, and the executor waits for the update's
-acknowledge before it takes another request, so a coefficient read cannot meet
-an update from the ports.
+The estimator's checks were read in the RTL, not driven in the probe
+simulation, and show no such window. An arm is refused while a probe is armed
+or an update runs, and the executor waits for the update's acknowledge before
+it takes another request, so a coefficient read cannot meet an update from the
+ports.
 
 Patches and the patched copy
 ----------------------------
@@ -115,8 +116,9 @@ period.
    * - release 1.6, one and four lanes
      - passes: 12 writes ``BUSY``, the closing write ``OK``
 
-The sweep draws no random values, and seeds 1, 7, 42, 1234 and 99991 gave the
-same results. The run takes 3.6 s at RTL instead of 0.9 s.
+The sweep draws no random values. Seeds 1, 7, 42, 1234 and 99991 gave the same
+results on release 1.5's RTL and with the hand-over mend alone (trial t1 of run
+r35). The run takes 3.6 s at RTL instead of 0.9 s.
 
 Changed cones
 -------------
