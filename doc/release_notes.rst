@@ -36,9 +36,10 @@ ECO 4's configuration gave::
     SIGNOFF PASS channelbill_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 and all 14 of the project's own checks passed on ECO 4's layout.
-The release run (``signoff run signoff/channelbill_eco4.toml --release``) is
-not recorded for release 1.6; the recorded figures are committed, so that run
-can be made on this commit.
+``signoff run signoff/channelbill_eco4.toml --release`` on that build, from
+the checkout with the recorded figures committed, gave::
+
+    SIGNOFF PASS channelbill_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.6 is signed off. ECO 4 added 41 cells by the frozen figure (the
 patch of 17, which repair partly rebuilt into 21 cells, 19 repair buffers and

@@ -113,6 +113,8 @@ models timed 420 outputs and 478 inputs, and each SDC read-back counted the
 41 spare flops unclocked and nothing else. The crossing report gave 2,230
 pairs, none over 80 ps.
 
-The release run (``signoff run signoff/channelbill_eco4.toml --release``) on
-this build, from the clone moved to the commit with the recorded figures, is
-not recorded here.
+The release run (``signoff run signoff/channelbill_eco4.toml -j 4
+--release``) on this build, from the clone moved to commit 1f5ec4a with the
+recorded figures, ended after 116 minutes with::
+
+    SIGNOFF PASS channelbill_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
