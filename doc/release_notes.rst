@@ -74,8 +74,9 @@ Layout
     the clock arrival plan aims at so that a release keeps margin against
     routing. The latest path runs through a zigzag of the builder's tree, an
     upper net (``clknet_2_0_0_clk_dsp``) of 339 to 348 um whose route and
-    coupling moved its wire delay by 5 ps between trials (run r27). The macro taps load the upper nets, and a trunk rule of double
-    width and spacing made the figure worse (371.7 ps).
+    coupling moved its wire delay by 5 ps between trials (run r27). The macro
+    taps load the upper nets, and a trunk rule of double width and spacing
+    made the figure worse (371.7 ps).
 
 ``clock-advance``
     Six of the 24 macros are clocked less than the plan's 30 ps ahead of
@@ -83,9 +84,9 @@ Layout
     at SS, 15 in the window; run r36, 14 in run r34): the two capture_c3_b0
     macros at 14.3 and 17.5 ps, whose latest reaching tap stands beside their
     pins in the top row, four others 2.4 to 6.2 ps short, and three 3.2 to 9.4
-    ps over. Every macro is ahead at FF (6.1 ps and up). The advance moves by up to
-    17 ps between the tree's estimate and the routes, and the ECO's trim by
-    pin buffer size takes back part of it.
+    ps over. Every macro is ahead at FF (6.1 ps and up). The advance moves by
+    up to 17 ps between the tree's estimate and the routes, and the ECO's trim
+    by pin buffer size takes back part of it.
 
 ``ir-drop-top-row``
     The static drop on VSS rose to 1.84% (12.9 mV) from 1.72% in release 1.1,

@@ -63,8 +63,7 @@ in its busy, the cone held 17 cells (13 gates, 4 inverters). The new cone
 gathers the four channels' terms, the FIFO's start beat and the enables into
 capture idle, and read -233 ps at SS after placement; repair of the new cells
 (part of the new logic rebuilt into 21 cells, 19 buffers) brought it to +10
-ps. A partial sign-off
-gave::
+ps. A partial sign-off gave::
 
     PASS  frozen       6 of 6 items passed, 245 s
     PASS  equiv        6 of 6 items passed, 413 s
